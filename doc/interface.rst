@@ -187,9 +187,11 @@ the following cycle and read data is driven in it.
    * - 0x00C
      - STATUS
      - RO
-     - 0x00000001 while the core is in reset
+     - 0x00000001 while the core is in reset, else 0 after hresetn
      - [0] core in reset; [1] core busy (a position in the window or waiting);
-       [2] configuration copy outstanding
+       [2] configuration write pending: set by a write to NOISE_SCALE or
+       TERMINATION, cleared when a copy loaded after that write has been
+       acknowledged by the core
    * - 0x010
      - RELEASED
      - RO
@@ -221,8 +223,9 @@ A write to NOISE_SCALE or TERMINATION reaches the core's copy within about 10 ns
 (a handshake round) and takes effect at the next sym_first that the input buffer
 accepts after that. Positions already accepted keep the configuration of their
 chain. The order of a write and a sym_first that meet within one handshake round
-is free: the new chain uses either the old or the new value, never a mix, and
-STATUS[2] reads 0 once the copy is done.
+is free: the new chain uses either the old or the new value, never a mix. Software that
+needs the new value for the next chain writes the registers, waits until
+STATUS[2] reads 0 and then lets the transmitter start that chain.
 
 Status timing
 -------------
@@ -238,9 +241,9 @@ Resets
 ======
 
 A core reset (rst_n) alone stops decoding, clears the window, the symbol and
-output buffers and the status counters, and lowers sym_ready and dec_valid from
-the next clk edges; the AHB slave keeps working and reads STATUS[0] = 1. Words
-still in the output FIFO are lost. After the reset the core discards symbols
+output buffers and the status counters, and lowers sym_ready and dec_valid; the AHB slave keeps working and reads STATUS[0] = 1. Words
+still in the output FIFO are lost.
+sym_ready and dec_valid fall within three clk edges of rst_n falling. After the reset the core discards symbols
 until a sym_first.
 
 A fabric reset (hresetn) alone returns every register to its reset value, and

@@ -43,9 +43,12 @@ The model requires:
 
 * girth of at least 6 in the lifted, coupled graph (no 4-cycles, also across
   row blocks),
-* an invertible parity part: columns 9, 10 and 11 of B0 (192 bits) must be
-  solvable from the row block's 192 checks, so the encoder can compute the
-  parity of position t from its information bits and position t-1,
+* a solvable parity part: every column of B0 and B1 has weight 2, so the 192
+  checks of a row block always sum to zero and their rank is at most 191. The
+  encoder solves checks 0 to 190 for parity bits 0 to 190 of columns 9 to 11
+  (this 191 x 191 part must be invertible) and sends the last parity bit
+  (column 11, bit 63) as zero. Check 191 then holds as well, because every
+  syndrome of the other bits has even weight,
 * the read and write orders of the schedule section below.
 
 Columns 0 to 8 carry the 576 information bits of a position and columns 9 to 11
@@ -63,8 +66,10 @@ With termination enabled, the information bits of the chain's last position are
 known zeros. The transmitter sends them as zeros and the demapper forces their
 LLRs to +31. The net payload is then (chain_length - 1) / chain_length of the
 line rate, 290.6 Mb/s at 32 positions and 1 GHz. With termination disabled the
-last position carries data like any other and the chain simply ends at the next
-``sym_first``.
+chain length is ignored, every position carries data and the chain ends only at
+the next ``sym_first``. Any chain length from 1 to 256 works (0 in the register
+means 256). A terminated chain of length 1 carries no information, and chains
+shorter than the window simply share it with the next chain.
 
 Symbols and bit labels
 ----------------------
@@ -117,8 +122,8 @@ four bits:
 #. For each level m, with a = 2m - 15: D(m) = (a x v - 16 x a^2 x n) >>> 10.
 #. P(m) = sum of A_k over the bits k whose label bit is 0.
 #. M(m) = D(m) + P(m).
-#. For each bit k: E_k = sat6(max(M(m) : bit k of m is 0) - max(M(m) : bit k of m
-   is 1) - A_k).
+#. For each bit k: E_k = sat6(max(M(m) : label bit k of m is 0) - max(M(m) :
+   label bit k of m is 1) - A_k), where label bit k is bit 3 - k of g(m).
 
 D(m) is the metric -(y - x)^2 / 2 sigma^2 without the term in y^2, which is
 common to every level. The noise scale sets the LLR unit: n = 32768 / sigma^2
@@ -212,7 +217,7 @@ The window flushes when no complete position is waiting and the newest valid
 position is the last of a chain (termination enabled) or an empty slot that
 followed one. The step then runs with an empty entering slot. Because no row
 block couples two chains, a flush changes when a chain's last positions are
-released, never their decisions. With termination disabled the last four
+released, never their decisions. With termination disabled the last five
 positions stay in the window until more symbols arrive.
 
 Empty slots run through the schedule without any memory access.
@@ -363,7 +368,7 @@ The posterior memory is single-port, so every cycle has at most one owner:
        2 writes 0 to 15)
    * - demap, t mod 8 = 0, t up to 88
      - demapper reads
-   * - t = 22, 30, 38 and odd 45 to 109
+   * - t = 22, 30, 38 and 45 + 8k (k = 0 to 8, up to 109)
      - demapper writes
    * - demap, t mod 8 = 4, t up to 92
      - output stage reads of the released position (first demap phase of a step)
@@ -557,14 +562,19 @@ holding register into its own configuration and sets the acknowledge to the
 request. The holding register is not cleared by hresetn, so a fabric reset
 during a transfer cannot change the word that the core is capturing. Copies
 repeat continuously, so a register write reaches the core within about 10 ns.
+The core's copy resets to the register reset values. A write to NOISE_SCALE or
+TERMINATION sets a pending flag (STATUS[2]) that clears when a copy loaded after
+the write has been acknowledged.
 
 Status crosses back the same way, from a core holding register that rst_n does
 not clear: the released-position count, the parity-error count, a busy flag
 and a parity-error event flag, which is set by every position with a failed
 syndrome and cleared when it has been loaded for transfer.
 
-The core's reset state is sent to hclk through a two-flop synchronizer, and
-status reads return the reset flag while the core is in reset.
+The core's reset state is sent to hclk through a two-flop synchronizer. While
+it is set, status reads return the reset flag and the fabric's copies of the
+counters are held at zero, and the first status copy after the core reset is
+ignored because it may have been loaded before the reset.
 
 Each window slot keeps the configuration under which its position entered, and
 the input buffer takes a chain's configuration at its sym_first, so a register
@@ -692,6 +702,9 @@ Budgets
      - 400 ps and 450 ps external delay on clk, from the mean clock arrival
    * - AHB
      - 1.25 ns external delay on hclk
+   * - scan ports (shift mode)
+     - 2.0 ns external delay in and out on the chain's clock at 10 ns; scan_en
+       and test_mode are held constant in each mode
    * - clock tree
      - insertion <= 350 ps, skew <= 80 ps at SS
    * - Vt mix

@@ -1,0 +1,186 @@
+===============
+Design review
+===============
+
+The plan was reviewed before any design work, from the requirements and the plan
+alone, by working concrete cases through it. A second review of the revised plan
+added four cases. Each finding below gives the case that fails, how the design
+now handles it (the specification and the interface document hold the details)
+and what checks it. Cycle numbers are those of the specification, at d = 9.
+
+Bench runs are named by their plusarg (+test=NAME). The bit-exact runs are
+those that compare every decoded word with the reference model. A cover marked
+"not built yet" has no check behind it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix as built
+     - Cover
+   * - DR-1
+     - Lane and shifter gates were closed for the whole demap phase, but layer 2
+       still writes up to t = 37 of the next demap phase and the demapper's last
+       write lands at decode cycle 13. Gates also stayed closed in reset, so the
+       flops behind them never saw it.
+     - serious
+     - Every gate opens from its own pipeline's valid bits, from the first issue
+       to the last memory write, and the synchronized reset forces all gates on
+       (Clock gating).
+     - Gate assertions in the decoder and demapper in every bench run;
+       +test=clean and +test=noisy with gating active; the four-state reset
+       simulation (not built yet).
+   * - DR-2
+     - Layer 0 writes the blocks it shares with layer 2 at layer cycles 55 to
+       69, and layer 2 starts reading at 64. In the wrong read order, layer 2
+       reads a block before layer 0 has written it and later writes the stale
+       value back over layer 0's update.
+     - serious
+     - After the blocks shared with layer L+1, layer L writes those shared only
+       with L+2 in the order L+2 reads them first, so each read follows its
+       write by 9 cycles. No read may precede a pending write of any earlier
+       layer (Layer hazard).
+     - Order-table check in model/gen_tables.py for every row block; posterior
+       scoreboard in the top in every bench run.
+   * - DR-3
+     - A layer's Q values (8,192 bits) and four record sets in flight for 64
+       rows come to about 16,000 flops whatever LANES is. The block lands near
+       55,000 cells at synthesis and 65,000 placed, not 40,000 and 50,000.
+     - serious
+     - Estimates corrected. The outline is sized from the first synthesis, which
+       runs at LANES 32 and 16. The setting nearest 50,000 cells is taken unless
+       the two counts lie within 10% of each other, in which case LANES stays 32
+       and the planned size is corrected.
+     - First synthesis at LANES 32 and 16, counts by unit in a run record
+       (not built yet).
+   * - DR-4
+     - The schedule gives exactly 300.0 Mb/s, so a single lost cycle per step
+       misses the goal (299.84 Mb/s). The known-zero last position of a chain
+       cuts the net rate to 290.6 Mb/s, and a measurement over the window fill
+       reads low.
+     - serious
+     - The step has no idle cycle. Throughput is counted as 576 bits per
+       released position from the first release to the last, and the net rate
+       after termination is stated separately (Flow control and throughput).
+     - +test=workload, its throughput figure against the 300 Mb/s goal.
+   * - DR-5
+     - The window holds positions of two chains for four steps. A noise-scale
+       write copied at chain k+1's start would reach positions 28 to 31 of chain
+       k for part of their passes, and a new chain length would drop the last
+       flag of position 31.
+     - serious
+     - Each window slot keeps the configuration its position entered with. The
+       input buffer takes a chain's configuration at its sym_first, so a write
+       takes effect from the next chain.
+     - +test=boundary, with NOISE_SCALE and TERMINATION written in mid-chain and
+       every word compared with the model across the boundary.
+   * - DR-6
+     - sym_ready came from a flop reset synchronously, so with a transfer
+       offered as rst_n falls just before an edge, the equalizer counts a symbol
+       that the buffer drops.
+     - serious
+     - Revised by SR-1. sym_ready and dec_valid are forced low from the
+       synchronized reset. A transfer completed before that is taken by the
+       running logic and cleared with the rest of the core's state, and after
+       reset symbols are discarded until a sym_first (Core reset).
+     - +test=core_reset, rst_n asserted in mid-traffic at several clk phases.
+   * - DR-7
+     - Behind a two-flop release synchronizer, the AHB slave was still in reset
+       for the first address phase after hresetn rose. A write there completed
+       with OKAY and had no effect.
+     - serious
+     - The slave resets synchronously on hresetn directly, timed as an hclk
+       input with the 1.25 ns budget. hresetn reaches the core only through a
+       synchronizer (Fabric reset).
+     - +test=fabric_reset, a register written and read back in the first cycle
+       after hresetn rises.
+   * - DR-8
+     - A tree of this size takes about 300 ps at SS without gates. Two levels of
+       RVT gates add 54 to 73 ps each and reach 410 to 445 ps, over the 350 ps
+       cap.
+     - serious
+     - One level of gating with LVT or SLVT gates driven from the upper tree,
+       and an insertion budget per level: trunk 90, gate 50, tree 160, leaf
+       50 ps (Clock tree).
+     - Insertion and skew script after clock tree synthesis, at SS (not built
+       yet).
+   * - DR-9
+     - The 16-cycle demap feedback relies on layer 0 reading 8 B1 words first.
+       A compacted row block 0 without B1 slots would read column block 11 one
+       cycle after its last symbol is read.
+     - minor
+     - Row block 0 of a chain keeps all 16 slots and its B1 slots are idle
+       (Chains and termination).
+     - +test=boundary with the demap feedback bound in the demapper and the
+       posterior scoreboard.
+   * - DR-10
+     - The entering position is demapped at step cycle 768. With the equalizer
+       at or just below the line rate, part of it may not be in the symbol
+       memory yet.
+     - minor
+     - A step starts only when all 32 words of the entering position are stored
+       or the window is flushing (Step start).
+     - +test=workload, symbols paced near the line rate with gaps.
+   * - DR-11
+     - The plan counted 16 drain writes in a demap phase, but layer 1's last
+       writes come on top of layer 2's 16, so the odd slots are busier than
+       planned and the demapper's first writes would collide with them.
+     - minor
+     - The slot table is built from d. At d = 9 there are 19 drain writes on odd
+       cycles 1 to 37, the demapper's first three writes go on even cycles 22,
+       30 and 38, and a demap phase uses 55 of 96 slots (Posterior port slot
+       table).
+     - +test=clean and +test=noisy; posterior scoreboard and the top's
+       one-request-per-cycle assertion in every bench run.
+   * - DR-12
+     - The plan gave the cell ceiling as the lock's 100,000, but that is the
+       planned-size setting and sign-off allows 1.5 times it at synthesis.
+       Clock latency and skew goals in the lock would also measure the wrong
+       figures.
+     - minor
+     - Wording corrected to a 150,000 ceiling. No clock goals in the lock,
+       because sign-off reports a mean latency and a skew without the macros,
+       while the target is the latest arrival and the spread over every sink.
+     - Insertion and skew script (not built yet), as DR-8.
+   * - SR-1
+     - sym_ready and dec_valid gated by rst_n directly change whenever rst_n
+       does, which can be inside the setup window of the equalizer's or
+       deframer's flops.
+     - serious
+     - Both edges of rst_n pass a two-flop synchronizer and the ports are gated
+       from the synchronized reset, so they change only on clk edges and need
+       no timing exception. The 32-cycle minimum reset covers the
+       synchronizer (Core reset).
+     - +test=core_reset at several clk phases.
+   * - SR-2
+     - Chain boundaries come from sym_first and from the chain-length register,
+       and the two can disagree (a sym_first in mid-chain or mid-position, or
+       symbols after a chain's last position).
+     - serious
+     - sym_first always starts position 0 and discards a partial position. A
+       sym_first at a position boundary ends the running chain. After reset and
+       after the last position of a terminated chain, symbols are discarded
+       until a sym_first (Chain boundaries).
+     - +test=boundary with model vectors.
+   * - SR-3
+     - A fabric reset during a configuration copy clears the register file while
+       the core is capturing the word, so the core could load half old and half
+       reset values.
+     - serious
+     - The fabric loads a holding register that hresetn does not clear, and
+       only when no transfer is outstanding. Status uses a core holding register
+       that rst_n does not clear (Configuration and status crossings).
+     - +test=fabric_reset with the reset swept over a transfer; +test=both_resets.
+   * - SR-4
+     - The Q store held one layer's values by edge slot, but layer L+1 stores
+       its Q values while layer L is still reading its own for the writes, so a
+       slot would be overwritten before use.
+     - serious
+     - Q entries are physical places separate from the edge slots, with a
+       generated entry table. At d = 9 the entry freed by write k of layer L is
+       the one that slot k of layer L+1 takes in the same cycle, so 16 entries
+       per row suffice (Q store).
+     - Q-entry lifetime check in model/gen_tables.py; the bit-exact runs.
