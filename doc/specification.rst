@@ -211,7 +211,11 @@ At the start the oldest slot is released. If it was valid, its position goes to
 the output stage and its symbol slot is freed. The head moves on by one, and the
 released slot becomes the newest and takes the entering position with new = 1.
 A step that waits does not stop the pipelines of the previous step: their last
-writes drain on schedule.
+writes drain on schedule, on odd cycles counted from where the next step would
+have started. A waiting step therefore starts an even number of cycles after
+the previous step's cycle 1919 (one cycle more when the conditions first hold
+on an odd count), so that the drain writes stay on the odd cycles of the new
+step's first demap phase and never meet its even-cycle reads.
 
 The window flushes when no complete position is waiting and the newest valid
 position is the last of a chain (termination enabled) or an empty slot that
