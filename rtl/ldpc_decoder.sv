@@ -52,7 +52,10 @@ module ldpc_decoder
     $error("write delay of the tables differs from the decoder's");
   end
 
-  typedef logic signed [COUNT_BITS-1:0] count_t;
+  // Stage times are two's complement, but the type is kept unsigned and every test reads the
+  // sign bit itself. read_slang sign-extends a widened bit select of a signed typedef, so a
+  // signed type here would make the synthesized logic differ from simulation.
+  typedef logic [COUNT_BITS-1:0] count_t;
 
   // Stage counters. Each counter holds, in every cycle, its stage time for the next cycle,
   // which is the decode cycle minus the stage's offset. With R = ROWS, layer l starts at decode
@@ -183,7 +186,8 @@ module ldpc_decoder
   end
 
   // The job stays active up to the issue cycle of its last posterior write
-  assign live_next = decode_start | (active & (stage_time[STAGE_DECODE] <= count_t'(LAST_CYCLE)));
+  assign live_next = decode_start | (active & (stage_time[STAGE_DECODE][COUNT_BITS-1] ||
+                                              stage_time[STAGE_DECODE] <= count_t'(LAST_CYCLE)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
