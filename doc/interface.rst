@@ -126,8 +126,8 @@ middle of a position discards the partial position and starts a new chain. A
 sym_first at a position boundary ends the running chain there.
 
 sym_ready is low while the core is in reset and while the symbol memory has no
-free slot for the arriving position; it is high while symbols are being
-discarded. sym_ready depends on registered state only and never on sym_valid.
+free slot for the arriving position. While symbols are being discarded it is
+high when a slot is free, so that a sym_first can always be stored. sym_ready depends on registered state only and never on sym_valid.
 
 Decoded output
 ==============

@@ -268,18 +268,21 @@ module ldpc_input_buffer (
         queue[e] <= '0;
       end
     end else if (queue_push) begin
-      queue[queue_write] <= '{slot: write_addr[7:5], first: write_first, last: write_last, noise: write_noise};
+      queue[queue_write] <= {write_addr[7:5], write_first, write_last, write_noise};
     end
   end
 
+  position_t queue_head;
+
+  assign queue_head = queue[queue_read];
   assign pos_ready = queue_nonempty;
-  assign pos_sym_slot = queue[queue_read].slot;
-  assign pos_first = queue[queue_read].first;
-  assign pos_last = queue[queue_read].last;
-  assign pos_noise_scale = queue[queue_read].noise;
+  assign pos_sym_slot = queue_head.slot;
+  assign pos_first = queue_head.first;
+  assign pos_last = queue_head.last;
+  assign pos_noise_scale = queue_head.noise;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(word_done && write_valid && !smem_wr_grant))
         else $error("input buffer: word register overrun");

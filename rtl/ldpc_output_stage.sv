@@ -362,7 +362,7 @@ module ldpc_output_stage
       else $error("output stage: every column block needs two B0 and two B1 slots in different layers");
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(release_start && job_active))
         else $error("output stage: release_start during a release");
