@@ -1,0 +1,46 @@
+# Pinnacle-LDPC: model, RTL checks and the physical flow
+#
+#   make ci        what continuous integration runs
+#   make tables    regenerate the code tables package from the model
+#   make vectors   regenerate the test vectors
+#   make bench     signoff's design and bench checks on the RTL
+#   make place     the flow through placement, with its reports and checks
+#   make signoff   the flow and the whole sign-off run
+
+SIGNOFF_CONFIG := signoff/pinnacle_ldpc.toml
+PYTHON := python3
+
+.PHONY: ci model-test tables tables-check vectors bench mutants place signoff clean
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+tables:
+	$(PYTHON) model/gen_tables.py
+
+# The committed package must equal what its generator writes now
+tables-check:
+	mkdir -p build/tables
+	$(PYTHON) model/gen_tables.py --output build/tables/ldpc_tables_pkg.sv
+	cmp build/tables/ldpc_tables_pkg.sv rtl/ldpc_tables_pkg.sv
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+place:
+	$(MAKE) -f flow/Makefile place
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*

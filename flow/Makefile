@@ -1,0 +1,126 @@
+# Physical flow of pinnacle_ldpc through placement: make -f flow/Makefile place
+#
+# Each stage reruns only when the content of its inputs changes: a stage's
+# .inputs file holds their sha256 sums and is rewritten only when they differ.
+
+# The reports and checks of the placed design run side by side
+MAKEFLAGS += -j6
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/flow
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+DESIGN_JSON ?= $(ROOT)/design.json
+RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON)))
+ifeq ($(strip $(RTL)),)
+  $(error no RTL files listed in $(DESIGN_JSON))
+endif
+SDC := $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
+COMMON := $(ROOT)/flow/common.tcl $(ROOT)/flow/settings.tcl
+
+export FLOW_BUILD := $(BUILD)
+export PROJECT_ROOT := $(ROOT)
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+OPENROAD := openroad -threads 8 -no_splash -exit
+
+# Synthesis by ORFS; DONT_USE_CELLS goes on the command line, since the
+# platform sets it after the design's configuration.
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk DESIGN_JSON=$(DESIGN_JSON) \
+  WORK_HOME=$(BUILD)/orfs DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+ORFS_NETLIST := $(BUILD)/orfs/results/asap7/pinnacle_ldpc/base/1_2_yosys.v
+
+# Run a stage: log it with its run time, and show the log's end if it fails
+run = start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }; \
+  echo "$(1): $$(($$(date +%s) - start)) s"
+
+# Content stamp of a stage's inputs
+%.inputs: FORCE
+	@mkdir -p $(BUILD) $(REPORTS) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth floorplan place reports clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/4_pdn.odb
+place: reports
+
+# Synthesis
+$(BUILD)/synth.inputs: $(RTL) $(DESIGN_JSON) $(ROOT)/flow/config.mk
+$(BUILD)/1_synth.v: $(BUILD)/synth.inputs
+	@$(ORFS) clean_synth > /dev/null
+	@$(call run,1_synth,$(ORFS) $(ORFS_NETLIST))
+	@cp $(ORFS_NETLIST) $@
+
+# Cells by unit and the synchronizer flops
+$(BUILD)/hierarchy.inputs: $(BUILD)/1_synth.v $(ROOT)/flow/hierarchy.tcl $(COMMON)
+$(BUILD)/synchronizer_flops.txt: $(BUILD)/hierarchy.inputs
+	@$(call run,hierarchy,$(OPENROAD) $(ROOT)/flow/hierarchy.tcl)
+
+# Floorplan, taps, power grid
+$(BUILD)/floorplan.inputs: $(BUILD)/1_synth.v $(ROOT)/flow/floorplan.tcl $(COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	@$(call run,2_floorplan,$(OPENROAD) $(ROOT)/flow/floorplan.tcl)
+
+$(BUILD)/tapcell.inputs: $(BUILD)/2_floorplan.odb $(ROOT)/flow/tapcell.tcl $(COMMON)
+$(BUILD)/3_tapcell.odb: $(BUILD)/tapcell.inputs
+	@$(call run,3_tapcell,$(OPENROAD) $(ROOT)/flow/tapcell.tcl)
+
+$(BUILD)/pdn.inputs: $(BUILD)/3_tapcell.odb $(ROOT)/flow/pdn.tcl $(COMMON)
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.inputs
+	@$(call run,4_pdn,$(OPENROAD) $(ROOT)/flow/pdn.tcl)
+
+# Scan flops, placement, chains and repair
+$(BUILD)/scan.inputs: $(BUILD)/4_pdn.odb $(BUILD)/synchronizer_flops.txt $(ROOT)/flow/scan.tcl $(COMMON)
+$(BUILD)/5_scan.odb: $(BUILD)/scan.inputs
+	@$(call run,5_scan,$(OPENROAD) $(ROOT)/flow/scan.tcl)
+
+$(BUILD)/place.inputs: $(BUILD)/5_scan.odb $(ROOT)/flow/place.tcl $(SDC) $(COMMON)
+$(BUILD)/6_place_global.odb: $(BUILD)/place.inputs
+	@$(call run,6_place_global,$(OPENROAD) $(ROOT)/flow/place.tcl)
+
+$(BUILD)/detail.inputs: $(BUILD)/6_place_global.odb $(ROOT)/flow/detail_place.tcl $(ROOT)/flow/scan_stitch.tcl $(SDC) $(COMMON)
+$(BUILD)/7_place.odb: $(BUILD)/detail.inputs
+	@$(call run,7_place,$(OPENROAD) $(ROOT)/flow/detail_place.tcl)
+
+# Reports and checks of the placed design
+reports: $(REPORTS)/timing_func.summary $(REPORTS)/timing_shift.summary \
+  $(REPORTS)/grid_VDD.txt $(REPORTS)/grid_VSS.txt $(REPORTS)/check_floorplan.txt \
+  $(REPORTS)/early.txt $(REPORTS)/place.png
+	@cat $(REPORTS)/timing_func.summary $(REPORTS)/timing_shift.summary
+	@tail -n 1 $(REPORTS)/check_floorplan.txt
+	@grep '^SIGNOFF' $(REPORTS)/early.txt
+
+$(BUILD)/report.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/report.tcl $(SDC) $(COMMON)
+$(REPORTS)/timing_%.summary: $(BUILD)/report.inputs
+	@$(call run,timing_$*,env MODE=$* $(OPENROAD) $(ROOT)/flow/report.tcl)
+
+$(REPORTS)/grid_%.txt: $(BUILD)/report.inputs
+	@$(call run,grid_$*,env NET=$* $(OPENROAD) $(ROOT)/flow/grid.tcl)
+	@cp $(LOGS)/grid_$*.log $@
+
+$(BUILD)/check.inputs: $(BUILD)/2_floorplan.odb $(BUILD)/7_place.odb $(ROOT)/scripts/check_floorplan.tcl \
+  $(ROOT)/flow/settings.tcl $(ROOT)/signoff/pinnacle_ldpc.limits.toml
+$(REPORTS)/check_floorplan.txt: $(BUILD)/check.inputs
+	@$(call run,check_floorplan,$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl)
+	@cp $(LOGS)/check_floorplan.log $@
+
+SIGNOFF_CONFIG ?= signoff/pinnacle_ldpc.toml
+$(BUILD)/early.inputs: $(BUILD)/7_place.odb $(SDC) $(DESIGN_JSON) $(ROOT)/$(SIGNOFF_CONFIG) $(ROOT)/signoff/pinnacle_ldpc.limits.toml
+$(REPORTS)/early.txt: $(BUILD)/early.inputs
+	@cd $(ROOT) && $(call run,early,signoff run $(SIGNOFF_CONFIG) --early build/flow/7_place.odb)
+	@cp $(LOGS)/early.log $@
+
+$(BUILD)/picture.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/picture.tcl $(ROOT)/flow/picture.py
+$(REPORTS)/place.png: $(BUILD)/picture.inputs
+	@$(call run,picture,$(OPENROAD) $(ROOT)/flow/picture.tcl)
+	$(or $(PYTHON_EXE),python3) $(ROOT)/flow/picture.py $(BUILD)/7_place.boxes $@
+
+clean:
+	rm -rf $(BUILD)
+
+# The floorplan check must refuse a settings file with a pin on the wrong edge
+.PHONY: check-floorplan-case
+check-floorplan-case: $(BUILD)/2_floorplan.odb $(BUILD)/7_place.odb
+	! SETTINGS=$(ROOT)/tests/cases/settings_pin_wrong_edge.tcl $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_case.log 2>&1
+	grep "FAIL settings: dec_\* on edges {west}, target east" $(LOGS)/check_floorplan_case.log

@@ -1,0 +1,106 @@
+# Libraries and paths shared by our own stages
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD)
+set project_dir $::env(PROJECT_ROOT)
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram_256x128}
+set vt_tags {L R SL}
+
+proc read_physical_libraries {} {
+  global platform_dir macro_masters vt_tags
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# In the kit's Liberty, the condition on an ICG's falling arc disables its
+# default arc, so a gate held open by SE passes no rising edge and its
+# registers go untimed in shift mode. The copy drops that condition.
+proc clock_gate_view {file} {
+  global build_dir
+  set copy $build_dir/liberty/[file tail $file]
+  if {![file exists $copy]} {
+    file mkdir $build_dir/liberty
+    set input [open $file]
+    set text [read $input]
+    close $input
+    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+    set output [open $copy.tmp w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
+}
+
+# Standard cells first, so that the SDC is read in their units (ps, fF)
+proc read_timing_libraries {{corner SS}} {
+  global platform_dir macro_masters
+  # Output pins' timing groups in the kit's Liberty; harmless
+  suppress_message STA 1212
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+    read_liberty [clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+# Parasitic estimates: the platform's layers, clock wires on M5
+proc set_parasitic_estimates {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# The platform's barred cells and the flop without a scan twin. The scan
+# flops (SDFH) may be resized once our own stage has put them in, but the
+# clock gates stay as the RTL has them.
+proc set_barred_cells {} {
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*} {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+proc read_stage {name} {
+  global build_dir
+  read_db $build_dir/$name.odb
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb.tmp
+  file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
+}
+
+# Output of a script run in the caller's scope; an error still stops the stage
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} result options]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts $text
+    return -options $options $result
+  }
+  return $text
+}
+
+# Read an SDC and stop on any warning, since a warning there means a
+# constraint that matched nothing or was dropped.
+proc read_constraints {mode} {
+  global project_dir
+  set file $project_dir/constraints/$mode.sdc
+  set messages [capture {read_sdc $file}]
+  puts $messages
+  if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $messages]} {
+    error "$file gave warnings"
+  }
+}

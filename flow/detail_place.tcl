@@ -1,0 +1,49 @@
+# Scan chains by placement, repair and detailed placement, ideal clocks
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+read_stage 6_place_global
+read_timing_libraries
+read_constraints func
+set_parasitic_estimates
+set_barred_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Test ports
+# The modes hold scan_en and test_mode constant, so the flow frees them here
+# to have their nets repaired like any other. They and the scan inputs get
+# the port buffers that buffer_ports leaves out, placed at the pin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+proc buffer_input {block name} {
+  set bterm [$block findBTerm $name]
+  set loads [$bterm getNet]
+  set label [string map {[ _ ] {}} $name]
+  set pin [odb::dbNet_create $block ${label}_pin]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${label}_buffer]
+  $bterm disconnect
+  $bterm connect $pin
+  [$buffer findITerm A] connect $pin
+  [$buffer findITerm Y] connect $loads
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+set block [ord::get_db_block]
+foreach port [concat {scan_en test_mode} [lmap bit [get_ports scan_in*] {get_full_name $bit}]] {
+  buffer_input $block $port
+}
+global_connect
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout first, then setup
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+write_stage 7_place

@@ -1,0 +1,122 @@
+# Scan chains by placement, sourced after global placement
+#
+# The clk flops are cut into equal strips from west to east, one chain to a
+# strip. Each chain runs north up the strip's west half and back south down
+# its east half, so that both ends lie near the south edge and its scan pins.
+# The hclk flops form the last chain the same way.
+
+# Clock port that reaches a net, through buffers and clock gates
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[dict exists $clock_sources $name]} {
+    return [dict get $clock_sources $name]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm A]
+        }
+        set source [clock_source [$input getNet]]
+      }
+    }
+  }
+  dict set clock_sources $name $source
+  return $source
+}
+set clock_sources {}
+
+# Order one chain: up the west half, down the east half
+proc serpentine {flops} {
+  set placed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set up [lsort -integer -increasing -index 2 [lrange $placed 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $placed $half end]]
+  return [lmap entry [concat $up $down] {lindex $entry 0}]
+}
+
+# The scan output takes the last flop's QN in place of the constant that the
+# RTL ties it to: the port's own buffer, or the port itself, is moved over.
+proc connect_scan_out {bterm net} {
+  set port_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set cell [$driver getInst]
+  if {[string match BUF* [[$cell getMaster] getName]]} {
+    [$cell findITerm A] connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
+
+proc stitch_chain {index flops} {
+  global block
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous $scan_in
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  connect_scan_out [$block findBTerm "scan_out\[$index\]"] $previous
+}
+
+set block [ord::get_db_block]
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  switch [clock_source [[$inst findITerm CLK] getNet]] {
+    clk {lappend core_flops $inst}
+    hclk {lappend fabric_flops $inst}
+    default {error "[$inst getName] is clocked by neither clk nor hclk"}
+  }
+}
+
+# Strips of equal count along x
+set core_chains [expr {$scan_chains - 1}]
+set by_x {}
+foreach inst $core_flops {
+  lappend by_x [list $inst [lindex [$inst getLocation] 0]]
+}
+set by_x [lmap entry [lsort -integer -index 1 $by_x] {lindex $entry 0}]
+set count [llength $by_x]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  stitch_chain $chain [serpentine [lrange $by_x $first $last]]
+  puts "scan chain $chain: [expr {$last - $first + 1}] flops on clk"
+}
+stitch_chain $scan_fabric_chain [serpentine $fabric_flops]
+puts "scan chain $scan_fabric_chain: [llength $fabric_flops] flops on hclk"
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "" && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}

@@ -1,0 +1,18 @@
+======
+Runs
+======
+
+This table keeps one row for every flow run that decided something, failed
+ones included. Runs are named by their record in this folder (NAME.rst) and
+tied to the design by the short hash of the commit they were made from.
+
+Timing is at SS with the parasitics the stage has (estimated before routing,
+extracted after). WNS and TNS are setup figures, and hold is the worse hold
+slack of SS and FF. Overflow is the global-route overflow, DRC the violation
+count after detailed routing, and area the instance area, macros included. The
+SRAM timing views are typical only, so every timing figure here is an estimate.
+
+==========  ========  ===============  ========  ========  =========  ========  ======  ==========
+Run         Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
+==========  ========  ===============  ========  ========  =========  ========  ======  ==========
+==========  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -1,0 +1,35 @@
+# Floorplan check case: the decoded output pins on the west edge, which the
+# check must refuse
+
+# Outline
+set core_utilization 0.48
+set core_aspect 1.5
+set core_margin 2.16
+
+# Macros: instance, edges it is flush with, orientation
+set macro_halo 2.0
+set macro_places {
+  u_llr_mem/u_macro       {west north} MY
+  u_symbol_mem/u_macro    {west south} MY
+  u_post_mem/u_macro_lo   {north}      MY
+  u_post_mem/u_macro_hi   {south}      MY
+  u_record_mem/u_macro    {east north} R0
+}
+
+# Pins by edge
+set pin_sides {
+  west  {clk rst_n sym_* dec_*}
+  east  {}
+  north {hclk hresetn ahb_* irq}
+  south {scan_* test_mode}
+}
+set pin_layers {M4 M5}
+
+# Routing and supply
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layer M9
+
+# Scan
+set scan_chains 16
+set scan_fabric_chain 15
