@@ -12,7 +12,10 @@ slack of SS and FF. Overflow is the global-route overflow, DRC the violation
 count after detailed routing, and area the instance area, macros included. The
 SRAM timing views are typical only, so every timing figure here is an estimate.
 
-==========  ========  ===============  ========  ========  =========  ========  ======  ==========
-Run         Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
-==========  ========  ===============  ========  ========  =========  ========  ======  ==========
-==========  ========  ===============  ========  ========  =========  ========  ======  ==========
+=================  ========  ===============  ========  ========  =========  ========  ======  ==========
+Run                Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
+=================  ========  ===============  ========  ========  =========  ========  ======  ==========
+first_synthesis    6f156aa   synthesis, 32    -         -         -          -         -       27,222
+first_synthesis    6f156aa   synthesis, 16    -         -         -          -         -       26,617
+trial_placement    50a0714   placement        +3.3      0         -          -         -       27,527
+=================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -61,8 +61,9 @@ twin, so every held register costs a flop, an inverter and a hold gate. The
 lanes' Q store (8,192 bits) and the four record sets (7,680 bits) alone come to
 about 16,000 flops, the demapper's pipeline and word buffers to about 4,000. The
 netlist also holds about 14,300 buffers from synthesis, which the size check
-leaves out, so the counted logic cells are about 151,700, against a ceiling of
-150,000 (1.5 times the planned 100,000 setting). That miss stands in the
+leaves out. signoff's size check on the flow's later synthesis of the same RTL
+(commit 50a0714, 167,210 cells) counts 152,940 logic cells, against a ceiling
+of 150,000 (1.5 times the planned 100,000 setting). That miss stands in the
 pending list. The largest lever is a clock gate for each lane row's Q entry in
 place of its hold gates (about 256 hold gates a lane); it changes the gating
 plan, so it is left to the next change of the architecture, with its review.

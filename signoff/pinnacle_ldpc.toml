@@ -2,6 +2,9 @@
 include = "signoff/pinnacle_ldpc.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/1_synth.v"
+
 # Symbol memory
 [[macro]]
 name = "fakeram_256x64"
