@@ -61,11 +61,11 @@ proc set_parasitic_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
-# The platform's barred cells and the flop without a scan twin. The scan
-# flops (SDFH) may be resized once our own stage has put them in, but the
-# clock gates stay as the RTL has them.
+# The platform's barred cells and the flop without a scan twin. Scan flops
+# and clock gates stay as our scan stage and the RTL put them in: resizing
+# the 27,000 scan flops made repair much slower and gained no slack.
 proc set_barred_cells {} {
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*} {
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
     set_dont_use [get_lib_cells */$pattern]
   }
 }

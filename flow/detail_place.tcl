@@ -37,7 +37,7 @@ global_connect
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, then setup
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -verbose
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
