@@ -54,8 +54,10 @@ those that compare every decoded word with the reference model. A cover marked
        runs at LANES 32 and 16. The setting nearest 50,000 cells is taken unless
        the two counts lie within 10% of each other, in which case LANES stays 32
        and the planned size is corrected.
-     - First synthesis at LANES 32 and 16, counts by unit in a run record
-       (not built yet).
+     - First synthesis at LANES 32 and 16, counts by unit in the run record
+       of the first synthesis: 166,012 and 161,458 cells, 2.8% apart, so LANES
+       stays 32. The real count is about three times the estimate, because
+       every held bit costs a flop, an inverter and a hold gate on ASAP7.
    * - DR-4
      - The schedule gives exactly 300.0 Mb/s, so a single lost cycle per step
        misses the goal (299.84 Mb/s). The known-zero last position of a chain

@@ -154,7 +154,7 @@ with parity the exclusive or of the 16 signs. A record of zeros gives R_j = 0.
 A layer's update of one row, for the slots j = 0 to 15 in read order:
 
 #. Q_j = sat8(P_j - R_j(old record)) is kept in the lane's Q store.
-#. The input magnitude is |sat6(Q_j)| and the sign is 1 when Q_j < 0.
+#. The input magnitude is ``|sat6(Q_j)|`` and the sign is 1 when Q_j < 0.
 #. Running minimum, starting from min1 = min2 = 31, idx = 0: if the magnitude is
    below min1, min2 takes min1, min1 the magnitude and idx the slot; otherwise,
    if it is below min2, min2 takes it. Ties therefore go to the earlier slot.
@@ -437,22 +437,22 @@ estimate, and sign-off derates the macros by 10%.
      - Contents
      - Address
      - Word
-   * - u_symbol_mem
+   * - u_symbol_mem (u_macro)
      - fakeram_256x64
      - channel symbols, 8 slots
      - slot x 32 + w
      - symbol 3w + i in bits 20i to 20i+19 (I in the low 10), bits 60 to 63 zero
-   * - u_post_mem_lo, u_post_mem_hi
+   * - u_post_mem (u_macro_lo, u_macro_hi)
      - fakeram7_64x256
      - posteriors, 5 slots of 12 blocks
      - slot x 12 + c
      - bit v of block c at bits 8v to 8v+7 of the 512-bit word; lo holds v < 32
-   * - u_record_mem
+   * - u_record_mem (u_macro)
      - fakeram_256x128
      - check records
      - slot x 48 + layer x 16 + w
      - row 4w + i in bits 30i to 30i+29, bits 120 to 127 zero
-   * - u_llr_mem
+   * - u_llr_mem (u_macro)
      - fakeram_256x128
      - demapper LLRs
      - slot x 48 + w
@@ -647,7 +647,8 @@ Power grid
 ----------
 
 M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the block's
-supply pins on M9. Signals use M1 to M7 only. The macros' M4 supply pins are
+supply pins on M9. M6 and M8 both run horizontally on ASAP7, so M7 straps
+(0.544 um wide at a 21.6 um pitch, under the M9 straps) join them. Signals use M1 to M7 only. The macros' M4 supply pins are
 strapped from M5. Static IR drop is limited to 2% per rail, with 4 mW for each
 64x256 and 256x128 macro and 2 mW for the 256x64.
 
@@ -706,9 +707,12 @@ Budgets
      - 400 ps and 450 ps external delay on clk, from the mean clock arrival
    * - AHB
      - 1.25 ns external delay on hclk
-   * - scan ports (shift mode)
-     - 2.0 ns external delay in and out on the chain's clock at 10 ns; scan_en
-       and test_mode are held constant in each mode
+   * - every port in scan shift
+     - 4.0 ns external delay in and out on its clock at 10 ns (scan chains 0 to
+       14 and the links on clk, chain 15 and AHB on hclk); scan_en and
+       test_mode are held constant in each mode
+   * - scan ports in functional mode
+     - the budget of the link on their clock (400 ps on clk, 1.25 ns on hclk)
    * - clock tree
      - insertion <= 350 ps, skew <= 80 ps at SS
    * - Vt mix
