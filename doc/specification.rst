@@ -391,8 +391,8 @@ when the released position is the first of its chain) to the three layer
 syndromes, and then replaces that block of the store. Words 0 to 8 go to the
 output FIFO; word 8 waits until the syndrome is complete and is pushed with
 dec_last = 1 and dec_parity_ok = 1 when all 192 checks are satisfied. The store
-is complete at t = 97, before the decoder's first B1 read takes its data at
-decode cycle 2 (t = 98).
+is complete from t = 95, and the decoder's first B1 read drives hd_col at t = 97
+and takes the registered block at decode cycle 2 (t = 98).
 
 The FIFO holds 16 words of 66 bits and drains on the decoded output link.
 
@@ -786,7 +786,8 @@ Modules
    * - ldpc_decoder
      - decode_start and arguments; posterior and record memory requests and
        data; hd_col out and hd_block in (the 64 stored decisions of one column
-       block, combinational from the output stage). It holds the two
+       block, registered in the output stage: hd_block is store[hd_col] of the
+       previous cycle, so the decoder drives hd_col one cycle ahead of its use). It holds the two
        ldpc_shifter instances, LANES ldpc_check_lane instances and
        ldpc_record_unit.
    * - ldpc_output_stage

@@ -70,7 +70,8 @@ module ldpc_decoder
   localparam int STAGE_FETCH_FIRST = 6;  // record read requests of layer 0 at decode cycle 2w - 32
   localparam int STAGE_DECODE = 7;       // decode cycle, record reads for layer l + 1 at 2w
   localparam int STAGE_STORE = 8;        // record write request at 16R + 5 + 2w
-  localparam int STAGES = 9;
+  localparam int STAGE_COLUMN = 9;       // hd_col at Rj + 1 to Rj + R, hd_block one cycle later
+  localparam int STAGES = 10;
 
   function automatic int stage_offset(input int stage);
     case (stage)
@@ -82,7 +83,8 @@ module ldpc_decoder
       STAGE_WRITE: return LAYER_CYCLES + 4 + ROWS;
       STAGE_FETCH_FIRST: return -32;
       STAGE_DECODE: return 0;
-      default: return LAYER_CYCLES + 5;
+      STAGE_STORE: return LAYER_CYCLES + 5;
+      default: return 1;
     endcase
   endfunction
 
@@ -248,6 +250,14 @@ module ldpc_decoder
   assign phase_next = shift_time[ROW_BITS-1:0];
   assign old_load_next = shift_live && shift_time[LAYER_BITS-1:0] == '0;
 
+  // The output stage registers hd_block, so the column goes out one cycle
+  // ahead of the rotation that takes the block.
+  logic [1:0] column_layer;
+  logic [3:0] column_slot;
+
+  assign column_layer = stage_time[STAGE_COLUMN][LAYER_BITS +: 2];
+  assign column_slot = stage_time[STAGE_COLUMN][LAYER_BITS-1:ROW_BITS];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       forward_shift <= '0;
@@ -258,7 +268,7 @@ module ldpc_decoder
     end else begin
       forward_shift <= shift_of(shift_layer, shift_slot);
       forward_hd <= shift_live && job_b1_hd && b1_of(shift_layer, shift_slot);
-      hd_col <= column_of(shift_layer, shift_slot);
+      hd_col <= column_of(column_layer, column_slot);
       pre_slot <= shift_slot;
       pre_slot_onehot <= 16'(1) << shift_slot;
     end

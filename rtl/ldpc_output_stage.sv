@@ -143,7 +143,17 @@ module ldpc_output_stage
     end
   end
 
-  assign hd_block = (hd_col < 4'(BLOCKS)) ? store[hd_col] : 64'd0;
+  // The decoder sends hd_col one cycle ahead, so hd_block is registered. The
+  // store is complete from t = 95 and the first B1 block is taken at t = 98.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hd_block <= 64'd0;
+    end else if (hd_col < 4'(BLOCKS)) begin
+      hd_block <= store[hd_col];
+    end else begin
+      hd_block <= 64'd0;
+    end
+  end
 
   // term selection: B1 terms at t = 8c + 2 and 8c + 4 from the leaving block,
   // B0 terms at 8c + 6 and 8c + 7 from the arriving word
