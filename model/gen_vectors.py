@@ -21,7 +21,7 @@ COMMAND = "python3 model/gen_vectors.py"
 class Chain:
     """One transmitted chain: configuration, info bits, codewords and channel samples."""
 
-    def __init__(self, rng, positions, termination, esn0_db, length=None, noise_scale=None):
+    def __init__(self, rng, positions, termination, esn0_db, length=None, noise_scale=None, flips=(), full_scale=0):
         self.positions = positions
         self.termination = termination
         self.length = positions if length is None else length
@@ -31,7 +31,12 @@ class Chain:
         info = rng.integers(0, 2, size=(1, positions, model.INFO_BITS))
         terminated = termination and positions == self.length
         self.codewords = model.encode_chain(info, terminated)[0]
-        self.samples = model.channel(rng, model.modulate(self.codewords), sigma2)
+        sent = self.codewords.copy()
+        for position, bits in flips:
+            sent[position, bits] ^= 1
+        self.samples = model.channel(rng, model.modulate(sent), sigma2)
+        if full_scale:
+            self.samples = push_to_full_scale(rng, self.samples, full_scale)
 
     def register(self):
         return int(self.termination) | ((self.length & 0xFF) << 8)
@@ -46,6 +51,33 @@ class Chain:
         return [(int(k == 0), int(i), int(q)) for k, (i, q) in enumerate(flat)]
 
 
+def single_layer_error(layer, other, bit=5):
+    """Two coded bits of one position whose errors cancel in every check of the row block but those of layer.
+
+    Both bits lie in B0 column blocks of layers layer and other, and share a check row of other. Sent in error
+    in the last position of a chain that is not terminated, where the bits have no B1 checks, they survive the
+    decoding, so that position fails its parity through that one layer only.
+    """
+    shifts = [{int(c): int(s) for c, s, b1 in zip(model.SLOT_COL[l], model.SLOT_SHIFT[l], model.SLOT_B1[l]) if not b1}
+              for l in range(model.LAYERS)]
+    first, second = [c for c in range(model.COLUMNS) if c in shifts[layer] and c in shifts[other]][:2]
+    row = (bit - shifts[other][first]) % model.Z
+    return [first * model.Z + bit, second * model.Z + (row + shifts[other][second]) % model.Z]
+
+
+def push_to_full_scale(rng, samples, count):
+    """Impulse noise pushing count outer-level samples of each position outwards, clipped to the sample range."""
+    samples = samples.copy()
+    for position in samples:
+        flat = position.reshape(-1)
+        outer = np.flatnonzero(np.abs(flat) >= 14 * model.AMPLITUDE_STEP)
+        picked = rng.choice(outer, size=min(count, outer.size), replace=False)
+        impulse = rng.integers(0, 3 * model.AMPLITUDE_STEP, size=picked.size)
+        impulse[::2] = 2 * model.AMPLITUDE_STEP
+        flat[picked] = np.clip(flat[picked] + np.sign(flat[picked]) * impulse, model.SAMPLE_MIN, model.SAMPLE_MAX)
+    return samples
+
+
 def junk(rng, count):
     samples = rng.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, size=(count, 2))
     return [(0, int(i), int(q)) for i, q in samples]
@@ -53,12 +85,45 @@ def junk(rng, count):
 
 # Cases
 
+def layers_failed(chain, position):
+    """Layers with an unsatisfied check in a chain position as the decoder releases it."""
+    closing = Chain(np.random.default_rng(0), 1, True, 36.0)
+    released, _ = model.run_stream(chain.symbols() + closing.symbols(), [chain.config(), closing.config()])
+    decisions = released[position][1][0]
+    before = released[position - 1][1][0] if position > 0 else None
+    checks = model.syndrome(decisions, before).reshape(model.LAYERS, model.Z)
+    return [layer for layer in range(model.LAYERS) if checks[layer].any()]
+
+
+def open_chain_failing(seed, layer, positions=4):
+    """An open chain whose last position fails its parity only through layer.
+
+    Two coded bits sent in error there do not always survive the decoding, so candidates are tried until the
+    reference model keeps the error.
+    """
+    for bit in range(model.Z):
+        for other in range(model.LAYERS):
+            if other == layer:
+                continue
+            flips = [(positions - 1, single_layer_error(layer, other, bit))]
+            chain = Chain(np.random.default_rng([seed, bit, other]), positions, False, 36.0, flips=flips,
+                          full_scale=24)
+            if layers_failed(chain, positions - 1) == [layer]:
+                return chain
+    raise RuntimeError("no position failing only layer %d" % layer)
+
+
 def case_clean(rng):
-    chains = [Chain(rng, 8, True, 36.0) for _ in range(2)]
+    seed = int(rng.integers(1 << 30))
+    chains = [open_chain_failing(seed + layer, layer) for layer in range(model.LAYERS)]
+    chains.append(Chain(rng, 4, True, 36.0, full_scale=24))
     stream = []
     for chain in chains:
         stream += chain.symbols()
-    return stream, chains, "2 chains of 8, termination on, Es/N0 36 dB"
+    note = ("3 chains of 4 with termination off, each ending on a position sent with two bit errors that fail "
+            "only layer 0, 1 or 2, then a terminated chain of 4; Es/N0 36 dB, 24 outer samples of each position "
+            "pushed towards full scale")
+    return stream, chains, note
 
 
 def case_noisy(rng):

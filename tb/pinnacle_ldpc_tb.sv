@@ -40,6 +40,9 @@ module pinnacle_ldpc_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int STEP_CYCLES = 1920;
   localparam int WORDS_PER_POSITION = 9;
+  localparam int SYMBOLS_PER_POSITION = 96;
+  localparam int SYMBOL_SLOTS = 8;
+  localparam int FULL_CYCLES = 1000;
 
   // Ports
   logic        clk = 1'b0;
@@ -532,6 +535,7 @@ module pinnacle_ldpc_tb;
   logic        sink_check = 1'b0;
   int          sink_stalls;
   int          sink_force = -1;
+  int          sink_limit = -1;
   int          sink_index;
   int          stretch_left;
   logic        stretch_level;
@@ -558,6 +562,9 @@ module pinnacle_ldpc_tb;
   endfunction
 
   function automatic logic pick_ready();
+    if (sink_limit >= 0 && sink_index >= sink_limit) begin
+      return 1'b0;
+    end
     if (sink_force >= 0) begin
       return sink_force[0];
     end
@@ -932,6 +939,50 @@ module pinnacle_ldpc_tb;
     run_case(name, gaps, stalls);
     config_junk_on = 1'b0;
     wait (!junk || config_junk_done);
+    check_counters({"case ", name}, 1'b1);
+  endtask
+
+  // The symbol memory fills behind a stalled window
+  int sym_ready_low_cycles = 0;
+
+  always @(posedge clk) begin
+    sym_ready_low_cycles <= sym_ready ? 0 : sym_ready_low_cycles + 1;
+  end
+
+  // The sink takes one position at a time and otherwise holds dec_ready low. Each release leaves nine words in the
+  // FIFO, more than the seven at which a step may start, so the window stops and the symbol memory fills. At that
+  // point every one of its slots holds a complete position that is not released yet, so the link has accepted
+  // exactly SYMBOL_SLOTS positions more than have been released.
+  task automatic test_backpressure(input string name);
+    int expected;
+    int waited;
+    load_case(name);
+    arm_watchdog((position_count + cfg_count * 6 + 12) * STEP_CYCLES * 4 + 50000);
+    progress_watch = 1'b1;
+    sink_limit = 0;
+    sink_start(1'b1, STALLS_RANDOM);
+    source_start(SOURCE_CASE, GAPS_LINE, 0);
+    for (int taken = 0; taken < position_count; taken++) begin
+      wait (dec_valid);
+      waited = 0;
+      while (waited < FULL_CYCLES || (sym_ready_low_cycles < FULL_CYCLES && source_index < sym_count)) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      expected = (taken + 1 + SYMBOL_SLOTS) * SYMBOLS_PER_POSITION;
+      if (expected > sym_count) begin
+        expected = sym_count;
+      end
+      if (source_index != expected) begin
+        fail($sformatf("stalled output with %0d positions taken and one waiting: %0d symbols accepted, expected %0d",
+                       taken, source_index, expected));
+      end
+      sink_limit = (taken + 1) * WORDS_PER_POSITION;
+      wait (sink_index >= sink_limit);
+    end
+    sink_limit = -1;
+    $display("symbol memory filled %0d times behind a stalled output", position_count);
+    wait_case_done();
     check_counters({"case ", name}, 1'b1);
   endtask
 
@@ -1458,6 +1509,7 @@ module pinnacle_ldpc_tb;
     sink_check = 1'b0;
     sink_stalls = STALLS_NONE;
     sink_force = -1;
+    sink_limit = -1;
     sink_index = 0;
     stretch_left = 0;
     stretch_level = 1'b0;
@@ -1523,7 +1575,10 @@ module pinnacle_ldpc_tb;
         stalls = mode_of(stalls_name, STALLS_NONE);
         test_plain(chosen, gaps, stalls, gaps != GAPS_NONE || stalls != STALLS_NONE);
       end
-      "backpressure": test_plain(chosen, GAPS_LINE, STALLS_LONG, 1'b0);
+      "backpressure": begin
+        test_backpressure(chosen);
+        test_plain(chosen, GAPS_LINE, STALLS_LONG, 1'b0);
+      end
       "step_wait": begin
         test_plain(chosen, GAPS_PACED, STALLS_NONE, 1'b0);
         test_plain("clean", GAPS_NONE, STALLS_PACED, 1'b0);
