@@ -18,4 +18,5 @@ Run                Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Ove
 first_synthesis    6f156aa   synthesis, 32    -         -         -          -         -       27,222
 first_synthesis    6f156aa   synthesis, 16    -         -         -          -         -       26,617
 trial_placement    50a0714   placement        +3.3      0         -          -         -       27,527
+trial_placement    3e3c018   placement        +4.4      0         -          -         -       27,492
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -68,3 +68,28 @@ Not checked
 Hold is not meaningful before the clock tree. No clock tree, routing or
 extraction was run, and no congestion map exists yet. The Vt shares (21.8%
 SLVT, 55.7% RVT, 22.5% LVT) are before the tree and repair.
+
+Second run: hd_block registered
+-------------------------------
+
+The output stage now registers ``hd_block`` and the decoder drives ``hd_col``
+one cycle earlier (commit 64eb97d). The same flow on commit 3e3c018:
+
+============================== ============= =============
+Figure                         50a0714       3e3c018
+============================== ============= =============
+cells at synthesis             167,216       166,767
+placed cells                   168,931       168,248
+die (um)                       299.3 x 198.7 298.9 x 198.7
+func WNS (ps)                  +3.3          +4.4
+shift WNS (ps)                 +1,377.7      +1,397.8
+worst func path                hd_col to the forward shifter  reset to dec_valid
+============================== ============= =============
+
+The decision-store path left the top of the list. Repair stops once WNS is
+positive, so the remaining paths all sit within a few ps of zero: the
+synchronized reset's tree into the dec_valid gating (+4.4 ps against the
+450 ps output budget), the demapper's y x n product (+5.7 ps) and the lanes'
+Q-store write data (+7.2 ps). Giving the port gating its own reset register is
+the next RTL change for this list. Early sign-off and the floorplan and scan
+check passed again (chains of 1,800 and 1,801 flops on clk, 143 on hclk).

@@ -19,7 +19,7 @@ routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit 50a0714 unless a row says otherwise. Timing is at SS
+Figures come from commit 3e3c018 (RTL of 64eb97d) unless a row says otherwise. Timing is at SS
 0.63 V 100 C with 5% OCV and 30 ps uncertainty, on the placed design with scan
 flops and clock gates, ideal clocks and estimated wires (`make place`). The SRAM
 timing views are typical only, so every SRAM figure is an estimate.
@@ -29,20 +29,20 @@ timing views are typical only, so every SRAM figure is an estimate.
 | throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`, FIGURE throughput_mbps) |
 | bench, bit-exact to the model | 12 runs pass | 12 of 12 pass, 45 s (`make bench`) |
 | coverage, lines and branches | 90% | pass (`make mutants`, coverage check) |
-| mutants | 26 of 30, 14 of 20 control | pass, 5 survivors listed below (`make mutants`) |
-| setup, functional mode, placed | WNS >= 0 (closure target within 50 ps) | +3.3 ps, TNS 0 |
-| setup, scan shift, placed | WNS >= 0 | +1,377.7 ps |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (`make mutants`, commit 3e3c018) |
+| setup, functional mode, placed | WNS >= 0 (closure target within 50 ps) | +4.4 ps, TNS 0 (`make place`) |
+| setup, scan shift, placed | WNS >= 0 | +1,397.8 ps |
 | hold, SS and FF | >= 0, 8 ps uncertainty | open: needs the clock tree |
-| cells at synthesis | about 50,000; sign-off ceiling 150,000 logic cells | 152,940 logic cells, 167,210 with buffers (`signoff run --only size`; open) |
+| cells at synthesis | about 50,000; sign-off ceiling 150,000 logic cells | 166,767 cells; signoff counted 152,940 logic cells (167,210 with buffers) on commit 50a0714 (`signoff run --only size`; open) |
 | LANES | 32 unless within 10% of 16 | 32: 166,012 against 161,458 at 16 lanes |
-| outline | 3:2 at 48% starting utilization | die 299.3 x 198.7 um (59,481 um2), core 295.0 x 194.4 um, 48.00% |
-| placed cells and utilization | - | 168,931 cells, 52.2% after repair |
+| outline | 3:2 at 48% starting utilization | die 298.9 x 198.7 um (59,406 um2), core 294.6 x 194.4 um, 48.00% |
+| placed cells and utilization | - | 168,248 cells, 52.2% after repair |
 | clock insertion at SS | <= 350 ps | open: no clock tree yet |
 | clock skew at SS, all sinks | <= 80 ps | open |
-| Vt mix, placed cells | SLVT <= 35%, RVT >= 30% | 21.8% SLVT, 55.7% RVT, 22.5% LVT before the tree (not final) |
+| Vt mix, placed cells | SLVT <= 35%, RVT >= 30% | 21.3% SLVT, 56.9% RVT, 21.8% LVT before the tree (not final) |
 | static IR drop | <= 2% per rail | open |
 | TT standard-cell leakage | before and after recovery | open |
-| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,795-1,796 flops on clk, 143 on hclk (`make place`, floorplan check) |
+| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk (`make place`, floorplan check) |
 | early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass (SIGNOFF PARTIAL) |
 
 ## Required tools
@@ -100,16 +100,19 @@ Open:
 - cells: 152,940 logic cells at synthesis against the ceiling of 150,000
   (listed in signoff/pending). The lanes' storage dominates; a clock gate
   for each Q entry row would remove about 8,000 hold gates.
-- the worst placed path (+3 ps) runs from the decoder's hd_col register through
-  the output stage's 12:1 decision-store mux into the forward shifter. Registering
-  hd_block in the output stage, with hd_col one cycle earlier, is the planned fix.
-- mutant survivors: a clock gate's test enable (shows only in scan shift), a high
-  bit of the demapper's odd multiples, one symbol slot never freed, the demapper
-  gate enable stuck on, and one layer's syndrome term in the output stage. Each
-  needs a better test.
+- mutant survivors: a high bit of one of the demapper's odd multiples of y x n
+  (it only lowers the metric of a level that is never the maximum at large |y|,
+  so it may be unobservable at the ports; not proved) and the demapper's gate
+  enable stuck on (changes power only). A clock gate's test enable stuck low is
+  set aside by signoff as scan-only. The slot-leak and syndrome-term survivors
+  of the first run were killed by the back-pressure slot count and the clean
+  case's single-layer parity failures.
 - dec_parity_ok checks only the position's own row block, so an error pattern
   that closes a cycle through those checks passes; the model counted such
   positions at 21.0 to 21.5 dB.
+- the worst placed path is now the synchronized core reset gating dec_valid
+  (+4.4 ps against the 450 ps output budget); a dedicated register for the port
+  gating would take the reset tree off it.
 - clock tree, routing, GDS, the insertion and skew script, Vt recovery, IR drop,
   leakage, the four-state simulation (Icarus cannot read the generated table
   package's packed-array parameters yet), hand-off views, and the full sign-off
