@@ -29,10 +29,13 @@ proc clock_gate_view {file} {
     set text [read $input]
     close $input
     regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    set output [open $copy.tmp w]
+    # Stages run side by side and may both write the copy: each writes its
+    # own file and renames it into place.
+    set scratch $copy.[pid].tmp
+    set output [open $scratch w]
     puts -nonewline $output $text
     close $output
-    file rename -force $copy.tmp $copy
+    file rename -force $scratch $copy
   }
   return $copy
 }
