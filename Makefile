@@ -39,8 +39,8 @@ mutants:
 place:
 	$(MAKE) -f flow/Makefile place
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -22,6 +22,7 @@ export FLOW_BUILD := $(BUILD)
 export PROJECT_ROOT := $(ROOT)
 export SYNTH_NETLIST := $(BUILD)/1_synth.v
 OPENROAD := openroad -threads 8 -no_splash -exit
+ROUTE_THREADS ?= 14
 
 # Synthesis by ORFS; DONT_USE_CELLS goes on the command line, since the
 # platform sets it after the design's configuration.
@@ -39,7 +40,7 @@ run = start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan place reports clean FORCE
+.PHONY: synth floorplan place cts repair grt route final gds reports clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -82,6 +83,40 @@ $(BUILD)/6_place_global.odb: $(BUILD)/place.inputs
 $(BUILD)/detail.inputs: $(BUILD)/6_place_global.odb $(ROOT)/flow/detail_place.tcl $(ROOT)/flow/scan_stitch.tcl $(SDC) $(COMMON)
 $(BUILD)/7_place.odb: $(BUILD)/detail.inputs
 	@$(call run,7_place,$(OPENROAD) $(ROOT)/flow/detail_place.tcl)
+
+# Clock tree
+cts: $(BUILD)/8_cts.odb
+$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/cts.tcl $(SDC) $(COMMON)
+$(BUILD)/8_cts.odb: $(BUILD)/cts.inputs
+	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/cts.tcl)
+
+# Repair on the tree, global and detailed routing, fill, GDS
+repair: $(BUILD)/9_repair.odb
+grt: $(BUILD)/10_grt.odb
+route: $(BUILD)/11_route.odb
+final: $(BUILD)/12_final.odb
+gds: $(BUILD)/12_final.gds
+CORNERS_TCL := $(ROOT)/flow/corners.tcl
+$(BUILD)/repair.inputs: $(BUILD)/8_cts.odb $(ROOT)/flow/repair.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/9_repair.odb: $(BUILD)/repair.inputs
+	@$(call run,9_repair,$(OPENROAD) $(ROOT)/flow/repair.tcl)
+
+$(BUILD)/grt.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/grt.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
+	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
+
+# Detailed routing takes the most time and memory: it gets every thread
+$(BUILD)/route.inputs: $(BUILD)/10_grt.odb $(ROOT)/flow/route.tcl $(COMMON)
+$(BUILD)/11_route.odb: $(BUILD)/route.inputs
+	@$(call run,11_route,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/route.tcl)
+
+$(BUILD)/final.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/final.tcl $(COMMON)
+$(BUILD)/12_final.odb: $(BUILD)/final.inputs
+	@$(call run,12_final,$(OPENROAD) $(ROOT)/flow/final.tcl)
+
+$(BUILD)/gds.inputs: $(BUILD)/12_final.odb $(ROOT)/flow/gds.sh
+$(BUILD)/12_final.gds: $(BUILD)/gds.inputs
+	@$(call run,12_gds,$(ROOT)/flow/gds.sh)
 
 # Reports and checks of the placed design
 reports: $(REPORTS)/timing_func.summary $(REPORTS)/timing_shift.summary \

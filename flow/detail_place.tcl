@@ -17,13 +17,15 @@ source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 proc buffer_input {block name} {
   set bterm [$block findBTerm $name]
-  set loads [$bterm getNet]
+  set net [$bterm getNet]
   set label [string map {[ _ ] {}} $name]
-  set pin [odb::dbNet_create $block ${label}_pin]
+  set loads [odb::dbNet_create $block ${label}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $loads
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${label}_buffer]
-  $bterm disconnect
-  $bterm connect $pin
-  [$buffer findITerm A] connect $pin
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $loads
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]

@@ -4,6 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
+odb = "build/flow/12_final.odb"
+gds = "build/flow/12_final.gds"
 
 # Symbol memory
 [[macro]]
@@ -61,3 +63,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed design, and functional mode holds scan_en and test_mode low"
+
+# Ports the AHB slave ties or leaves unread, as the interface document sets out
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave never inserts wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+         "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+         "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are 32-bit words at word addresses, written only in their low 16 bits, and a transfer is told apart from idle by htrans[1] alone"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_request", "u_ahb_regs.config_acknowledge", "u_ahb_regs.status_request", "u_ahb_regs.status_acknowledge"]
+reason = "four-phase handshakes of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.meta"]
+reason = "the core reset pin is asynchronous and reaches only the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.q"]
+reason = "the synchronized core reset is carried into the fabric domain for the status register through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.config_holding_term_enable", "u_ahb_regs.config_holding_noise_scale", "u_ahb_regs.config_holding_chain_length"]
+reason = "configuration holding registers, loaded into the core only when the synchronized request arrives and stable until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.status_holding_released", "u_ahb_regs.status_holding_parity_event", "u_ahb_regs.status_holding_parity_errors", "u_ahb_regs.status_holding_busy"]
+reason = "status holding registers, copied into the fabric domain only when the synchronized request arrives and stable until it is acknowledged"

@@ -1,0 +1,42 @@
+# Global routing on M2 to M7 (M1 is the cells' own layer), with repair on the
+# global routes' parasitics
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+read_stage 9_repair
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_parasitic_estimates
+set_barred_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# A quarter of each layer's tracks is kept free, as the platform does
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+slacks "global route"
+
+# Repair on the routes' parasitics, then legalise and reroute what moved
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+slacks "after repair"
+
+check_placement -verbose
+
+global_connect
+write_guides $build_dir/10_grt.guide
+write_stage 10_grt

@@ -1,0 +1,33 @@
+# Timing repair on the built tree, at SS for setup and at SS and FF for hold
+#
+# The SDC is read again with ::clock_tree_built set, so that clocks are
+# propagated and the port budgets count from the built tree's mean arrival.
+# scan_en and test_mode are left free, as in placement, so that the shift
+# paths get hold repair along with the functional ones.
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+read_stage 8_cts
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_parasitic_estimates
+set_barred_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+slacks "before repair"
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+slacks "after repair"
+check_placement -verbose
+
+global_connect
+write_stage 9_repair

@@ -1,0 +1,36 @@
+# Standard-cell leakage at TT, from report_power on the given database
+#
+#   DB      database (default build/flow/12_final.odb)
+#   REPORT  where the figure goes (default build/figures/leakage.txt)
+
+source $::env(PROJECT_ROOT)/flow/common.tcl
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set db_file [setting DB $project_dir/build/flow/12_final.odb]
+set report_file [setting REPORT $project_dir/build/figures/leakage.txt]
+file mkdir [file dirname $report_file]
+
+read_db $db_file
+read_timing_libraries TT
+read_constraints func
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Leakage does not depend on activity or wires; the macros' rows are taken out
+set report [capture {report_power}]
+puts $report
+foreach line [split $report \n] {
+  if {[regexp {^(Total|Macro)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+    set leak($group) $leakage
+  }
+}
+if {![info exists leak(Total)] || ![info exists leak(Macro)]} {
+  error "report_power gave no Total or Macro row"
+}
+set cells_uw [expr {($leak(Total) - $leak(Macro)) * 1e6}]
+set line [format "standard-cell leakage at TT %.1f uW (%s)" $cells_uw [file tail $db_file]]
+set output [open $report_file w]
+puts $output $line
+close $output
+puts "leakage: $line"
