@@ -8,12 +8,15 @@ source $::env(PROJECT_ROOT)/flow/settings.tcl
 read_stage 10_grt
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Decap first, in RVT for its lower leakage, then plain fill
+# Decap first, then plain fill. A gap takes fill of its neighbours' Vt, so
+# every flavour is offered.
 set fill {}
-foreach size {10 6 4 2 1} {
-  lappend fill DECAPx${size}_ASAP7_75t_R
+foreach flavour {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-lappend fill FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 filler_placement $fill
 check_placement -verbose
 global_connect

@@ -18,7 +18,7 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 # Leakage does not depend on activity or wires; the macros' rows are taken out
-set report [capture {report_power}]
+set report [capture {report_power -digits 6}]
 puts $report
 foreach line [split $report \n] {
   if {[regexp {^(Total|Macro)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
