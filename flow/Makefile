@@ -22,7 +22,7 @@ export FLOW_BUILD := $(BUILD)
 export PROJECT_ROOT := $(ROOT)
 export SYNTH_NETLIST := $(BUILD)/1_synth.v
 OPENROAD := openroad -threads 8 -no_splash -exit
-ROUTE_THREADS ?= 14
+ROUTE_THREADS ?= 12
 
 # Synthesis by ORFS; DONT_USE_CELLS goes on the command line, since the
 # platform sets it after the design's configuration.
@@ -105,12 +105,21 @@ $(BUILD)/grt.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/grt.tcl $(CORNERS_TCL) $
 $(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
 	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
 
-# Detailed routing takes the most time and memory: it gets every thread
+# Detailed routing takes the most time and memory; more threads take more memory
 $(BUILD)/route.inputs: $(BUILD)/10_grt.odb $(ROOT)/flow/route.tcl $(COMMON)
 $(BUILD)/11_route.odb: $(BUILD)/route.inputs
 	@$(call run,11_route,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/route.tcl)
 
-$(BUILD)/final.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/final.tcl $(COMMON)
+# Leakage recovery by Vt swap on the routed design, timed on its extracted wires
+$(BUILD)/extract.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/extract.tcl $(COMMON)
+$(BUILD)/11_route.spef: $(BUILD)/extract.inputs
+	@$(call run,11_extract,env STAGE=11_route $(OPENROAD) $(ROOT)/flow/extract.tcl)
+
+$(BUILD)/vt.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/vt_swap.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
+	@$(call run,11_vt,$(OPENROAD) $(ROOT)/flow/vt_swap.tcl)
+
+$(BUILD)/final.inputs: $(BUILD)/11_vt.odb $(ROOT)/flow/final.tcl $(COMMON)
 $(BUILD)/12_final.odb: $(BUILD)/final.inputs
 	@$(call run,12_final,$(OPENROAD) $(ROOT)/flow/final.tcl)
 

@@ -1,25 +1,21 @@
-# Fill and detailed routing on M1 to M7
-#
-# Decap and filler cells go in before detailed routing, so that the router
-# sees them; placed after it, decap can break spacing to the wires.
+# Detailed routing on M1 to M7
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_stage 10_grt
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Decap first, then plain fill. A gap takes fill of its neighbours' Vt, so
-# every flavour is offered.
-set fill {}
-foreach flavour {R L SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill DECAPx${size}_ASAP7_75t_$flavour
-  }
-  lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill
-check_placement -verbose
-global_connect
+# The router builds a graph for each worker of 7 x 7 gcells, and its memory
+# grew by 1.2 GB for each percent of the first pass on the global router's
+# 0.57 um gcells (37 GB at a fifth, when the machine has 47). Gcells twice as
+# wide take a third less, and the router maps the guides onto them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set grid [$block getGCellGrid]
+set step 1140
+$grid resetGrid
+$grid addGridPatternX 0 [expr {[$die xMax] / $step + 1}] $step
+$grid addGridPatternY 0 [expr {[$die yMax] / $step + 1}] $step
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

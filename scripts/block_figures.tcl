@@ -110,6 +110,9 @@ if {$spef ne ""} {
 } elseif {[routed $block]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $report_file].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -33,7 +33,11 @@ if [ "$failed" -ne 0 ]; then
     echo "signoff: the flow did not reach GDS"
     exit 1
 fi
+step scan_shift scripts/netlist_sim/netlist_sim.sh scan
+step reset_x scripts/netlist_sim/netlist_sim.sh reset
+step netlist_sim_bad_inputs scripts/netlist_sim/netlist_sim.sh cases
 step block_figures openroad_script scripts/block_figures.tcl
+step leakage_before_swap env DB=build/flow/11_route.odb REPORT=build/figures/leakage_routed.txt openroad_script scripts/leakage.tcl
 step leakage openroad_script scripts/leakage.tcl
 step signoff_run signoff run signoff/pinnacle_ldpc.toml
 

@@ -48,7 +48,8 @@ endmodule
 EOF
 done > "$output/clock_gates.v"
 
-# Both sets
+# Both sets. The kit's macro models lose their specify blocks, which hold
+# only zero-delay placeholders and which Icarus cannot parse.
 macros=("$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"
     "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"
     "$root/rtl/models/fakeram7_64x256.sv")
@@ -63,12 +64,9 @@ macros=("$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"
 } > "$output/delayed/cells.v"
 {
     echo '`timescale 1ps/1ps'
-    cat "${macros[@]}"
+    sed '/^\s*specify/,/^\s*endspecify/d' "${macros[@]}"
 } > "$output/zero_delay/macros.v"
-{
-    echo '`timescale 1ps/1ps'
-    sed -E 's/\brd_out <= /rd_out <= #1 /' "${macros[@]}"
-} > "$output/delayed/macros.v"
+sed -E 's/\brd_out <= /rd_out <= #1 /' "$output/zero_delay/macros.v" > "$output/delayed/macros.v"
 
 # Every flop and macro update must have been given its delay
 flops=$(grep -Ec '^\s+\S+ <= ' "$output/zero_delay/cells.v")

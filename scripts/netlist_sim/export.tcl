@@ -141,25 +141,16 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
 }
 
-# Port nets under their port names
-# The placement stage puts buffers behind the test inputs and hangs each
-# port on a new net, while the old net, which keeps the port's name, feeds
-# the loads. write_verilog names a port's net by the port, so the buffer
-# would drive the port itself and the new net would float. The nets are
-# renamed here, in memory only.
-set renamed 0
+# Port nets
+# write_verilog names a port's net after the port. A port hung on a net of
+# another name, as a buffer put in behind it can leave, would come out
+# unconnected with the buffer driving the port itself.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} continue
-  set namesake [$block findNet $name]
-  if {$namesake ne "NULL"} {
-    $namesake rename "[string map {[ _ ] {}} $name]_buffered"
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+    error "port [$bterm getName] is on net [$net getName], so the written netlist would not connect it"
   }
-  $net rename $name
-  incr renamed
 }
-puts "$renamed port nets renamed to their ports"
 
 # Netlist without physical-only cells
 set physical {}
