@@ -19,4 +19,8 @@ first_synthesis    6f156aa   synthesis, 32    -         -         -          -  
 first_synthesis    6f156aa   synthesis, 16    -         -         -          -         -       26,617
 trial_placement    50a0714   placement        +3.3      0         -          -         -       27,527
 trial_placement    3e3c018   placement        +4.4      0         -          -         -       27,492
+clock_tree         9399254   clock tree       -124.5    -4.1      -98.6      -         -       -
+first_layout       9399254   repair on tree   +5.2      0         +8.4       -         -       -
+first_layout       9399254   global route     +5.3      0         +9.6       0         -       -
+first_layout       60b1943   detailed, 20%    -         -         -          -         -       -
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -14,36 +14,45 @@ red, output stage brown, macros grey (LLR and symbol memories on the west edge,
 posterior halves north and south of the demapper channel, record memory on the
 east edge).
 
-The block is not signed off. It has been synthesized and placed; clock tree,
-routing, GDS and the full sign-off run are still to come.
+The block is not signed off. It has been through synthesis, placement, clock
+tree, repair at SS and FF, and global routing with no overflow. Detailed
+routing needed its memory cut to fit this machine (runs/first_layout.rst), and
+the full sign-off run in both modes has not been made yet; the sign-off
+function and logic checks have been run on the globally routed netlist.
+
+![Global-route guide density, blue low to red high](doc/congestion.png)
 
 ## Targets and results
 
-Figures come from commit 3e3c018 (RTL of 64eb97d) unless a row says otherwise. Timing is at SS
-0.63 V 100 C with 5% OCV and 30 ps uncertainty, on the placed design with scan
-flops and clock gates, ideal clocks and estimated wires (`make place`). The SRAM
-timing views are typical only, so every SRAM figure is an estimate.
+Figures come from the flow at commit 249b285 (RTL unchanged since 64eb97d)
+unless a row says otherwise. Timing is at SS 0.63 V 100 C (setup) and the worse
+of SS and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The
+SRAM timing views are typical only, so every SRAM figure is an estimate.
 
 | Item | Target | Measured |
 |---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`, FIGURE throughput_mbps) |
-| bench, bit-exact to the model | 12 runs pass | 12 of 12 pass, 45 s (`make bench`) |
-| coverage, lines and branches | 90% | pass (`make mutants`, coverage check) |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (`make mutants`, commit 3e3c018) |
-| setup, functional mode, placed | WNS >= 0 (closure target within 50 ps) | +4.4 ps, TNS 0 (`make place`) |
-| setup, scan shift, placed | WNS >= 0 | +1,397.8 ps |
-| hold, SS and FF | >= 0, 8 ps uncertainty | open: needs the clock tree |
-| cells at synthesis | about 50,000; sign-off ceiling 150,000 logic cells | 166,767 cells; signoff counted 152,940 logic cells (167,210 with buffers) on commit 50a0714 (`signoff run --only size`; open) |
-| LANES | 32 unless within 10% of 16 | 32: 166,012 against 161,458 at 16 lanes |
-| outline | 3:2 at 48% starting utilization | die 298.9 x 198.7 um (59,406 um2), core 294.6 x 194.4 um, 48.00% |
-| placed cells and utilization | - | 168,248 cells, 52.2% after repair |
-| clock insertion at SS | <= 350 ps | open: no clock tree yet |
-| clock skew at SS, all sinks | <= 80 ps | open |
-| Vt mix, placed cells | SLVT <= 35%, RVT >= 30% | 21.3% SLVT, 56.9% RVT, 21.8% LVT before the tree (not final) |
-| static IR drop | <= 2% per rail | open |
-| TT standard-cell leakage | before and after recovery | open |
-| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk (`make place`, floorplan check) |
-| early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass (SIGNOFF PARTIAL) |
+| bench, bit-exact to the model | 12 runs pass | 12 of 12 pass (`make bench`) |
+| coverage, lines and branches | 90% | pass (signoff coverage check, in CI) |
+| mutants | 26 of 30, 14 of 20 control | pass (signoff mutants check, in CI) |
+| equivalence, netlist after global route against synthesis | proved | pass, 6 of 6 items (signoff equiv on 10_grt) |
+| structure and crossings, same netlist | pass | pass (7 of 7 items each) |
+| cells at synthesis | sign-off ceiling 150,000 logic cells | 152,940 (open, signoff/pending) |
+| setup after the tree, estimated wires | WNS >= 0 | +5.2 ps, TNS 0 (9_repair) |
+| hold after the tree, SS and FF | >= 0 | +8.4 ps, 10,729 hold buffers (9_repair) |
+| global route | no overflow | 0 overflow, 27.7% of tracks, 1,548,025 um (10_grt) |
+| setup and hold on global routes | >= 0 | +5.3 ps, hold +9.6 ps, 926 more hold buffers (10_grt) |
+| detailed route | clean | open: running on doubled gcells, see runs/first_layout.rst |
+| clock insertion at SS, clk | <= 350 ps | 464.3 ps (open, runs/clock_tree.rst) |
+| clock skew at SS, clk, all sinks | <= 80 ps | 158.7 ps (open) |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 135.3 ps, 18.2 ps |
+| Vt mix after the tree | SLVT <= 35%, RVT >= 30% | 21.9% SLVT, 56.5% RVT, 21.7% LVT (8_cts) |
+| TT standard-cell leakage | before and after recovery | 456.0 uW on the globally routed design, before recovery (`scripts/leakage.tcl`) |
+| outline | 3:2 at 48% starting utilization | die 298.94 x 198.72 um (59,406 um2), core 294.6 x 194.4 um, 48.00% |
+| utilization after the tree | - | 52.7% (cells and macros over the core, fill excluded) |
+| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk; every chain shifts through (`scripts/netlist_sim/netlist_sim.sh scan` on 7_place and 9_repair) |
+| four-state reset | no control output unknown after reset | pass on 7_place and 9_repair (`netlist_sim.sh reset`, Icarus) |
+| static IR drop | <= 2% per rail | open: needs the routed database |
 
 ## Required tools
 
@@ -85,35 +94,61 @@ file.
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 
+## RTL freeze
+
+The RTL is frozen at the commit that brings this section, with its RTL
+unchanged since 64eb97d. The 48% starting utilization gave a die of 298.94 x
+198.72 um (59,406 um2) and a core of 294.6 x 194.4 um. Later RTL changes need
+a reason from a report, a review or a failing test.
+
+## Sign-off
+
+`make signoff` rebuilds the flow from a clean checkout to GDS
+(`make -f flow/Makefile gds`), then runs our own checks of the laid-out block
+and the whole `signoff run`. Our own checks are the scan shift simulation of
+every chain (Verilator, about 11 minutes), the four-state reset simulation
+(Icarus, about 2 minutes), the three bad inputs that each must fail, the
+clock insertion, skew, Vt mix and utilization figures
+(`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
+the Vt swap (`scripts/leakage.tcl`).
+
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface, design review table with both review rounds
 - reference model with error rates at 21.0, 21.25 and 21.5 dB (runs/model_error_rate.rst)
-- full RTL at 32 lanes, bit-exact to the model in all 12 bench runs
-- first synthesis at 32 and 16 lanes; LANES stays 32 (runs/first_synthesis.rst)
-- floorplan, power grid, scan chains and placement, with placed timing met in both modes
+- full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
+  and mutants pass and run in CI
+- floorplan, power grid, scan chains, placement, clock tree, repair at SS and
+  FF in both modes, global routing without overflow
+- on the globally routed netlist: equivalence with synthesis, structure and
+  crossings pass, every chain shifts through, and no control output is
+  unknown after reset
 
 Open:
 
+- detailed routing, fill, GDS, the Vt swap and the full sign-off run in both
+  modes. The router's memory first outgrew the machine; on doubled gcells it
+  fits (runs/first_layout.rst), and the run is the next step.
+- clock tree: 464.3 ps of insertion and 158.7 ps of skew on clk against 350 and
+  80 ps (runs/clock_tree.rst). The tree builder balances the 66 gated branches
+  with delay buffers and the lanes' leaves are long; our own tree is needed.
+  Listed in signoff/pending.
 - cells: 152,940 logic cells at synthesis against the ceiling of 150,000
   (listed in signoff/pending). The lanes' storage dominates; a clock gate
   for each Q entry row would remove about 8,000 hold gates.
 - mutant survivors: a high bit of one of the demapper's odd multiples of y x n
   (it only lowers the metric of a level that is never the maximum at large |y|,
   so it may be unobservable at the ports; not proved) and the demapper's gate
-  enable stuck on (changes power only). A clock gate's test enable stuck low is
-  set aside by signoff as scan-only. The slot-leak and syndrome-term survivors
-  of the first run were killed by the back-pressure slot count and the clean
-  case's single-layer parity failures.
+  enable stuck on (changes power only).
 - dec_parity_ok checks only the position's own row block, so an error pattern
   that closes a cycle through those checks passes; the model counted such
   positions at 21.0 to 21.5 dB.
-- the worst placed path is now the synchronized core reset gating dec_valid
-  (+4.4 ps against the 450 ps output budget); a dedicated register for the port
-  gating would take the reset tree off it.
-- clock tree, routing, GDS, the insertion and skew script, Vt recovery, IR drop,
-  leakage, the four-state simulation (Icarus cannot read the generated table
-  package's packed-array parameters yet), hand-off views, and the full sign-off
-  run in both modes.
+- hold repair took 11,655 buffers, nearly all on scan inputs between chain
+  neighbours on different gated clock branches; ordering the chains by clock
+  branch would save most of them.
+- the scan shift simulation runs on zero-delay models in Verilator (race free
+  by construction, with a cell test that catches a racing model), and the
+  reset simulation tests one reset order only.
+- the two 256-deep SRAM wrappers repeat each other.
