@@ -142,7 +142,7 @@ terminated chain is sent as well, and its known-zero information bits come out
 as decided. Positions leave in chain order, and chains follow each other with
 no marker; the deframer counts positions as it counts them on the transmit side.
 
-dec_valid is low while the core is in reset. Once dec_valid is high, the word
+dec_valid is low while the core is in reset. The core enters reset at the second rising clk edge after rst_n falls, so from power-up the link outputs are undefined for those two edges. Once dec_valid is high, the word
 and its flags stay stable until taken. dec_ready may be held low for any time:
 the output FIFO (16 words) fills, the window stalls at the next step boundary,
 and the symbol memory then fills and lowers sym_ready. No word is lost.

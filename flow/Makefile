@@ -106,7 +106,13 @@ $(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
 	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
 
 # Detailed routing takes the most time and memory; more threads take more memory
-$(BUILD)/route.inputs: $(BUILD)/10_grt.odb $(ROOT)/flow/route.tcl $(COMMON)
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
+$(BUILD)/route.inputs: $(BUILD)/10_grt.odb $(ROOT)/flow/route.tcl $(COMMON) $(BUILD)/route_iterations.txt
+$(BUILD)/route_iterations.txt: FORCE
+	@mkdir -p $(BUILD)
+	@echo $(ROUTE_ITERATIONS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/11_route.odb: $(BUILD)/route.inputs
 	@$(call run,11_route,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/route.tcl)
 

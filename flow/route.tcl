@@ -19,11 +19,17 @@ $grid addGridPatternY 0 [expr {[$die yMax] / $step + 1}] $step
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# ROUTE_ITERATIONS bounds the router's passes (default 64, the router's own);
+# a bounded route leaves violations, which sign-off's routing check counts.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $iterations -verbose 1
 
 # The kit has no antenna rules, so this only confirms that none apply
 check_antennas -report_file $report_dir/route_antennas.txt
 if {![design_is_routed]} {
-  error "unrouted nets remain"
+  puts "unrouted nets remain"
+  if {$iterations >= 64} {
+    error "unrouted nets remain"
+  }
 }
 write_stage 11_route

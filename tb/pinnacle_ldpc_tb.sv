@@ -281,6 +281,15 @@ module pinnacle_ldpc_tb;
 
   assign core_in_reset = !reset_sync_second;
 
+  // From power-up the core's flops hold anything until rst_n has reached the
+  // synchronizer's second stage, so the links count only from then on.
+  logic core_reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // No transfer while the core is in reset, on either link
   always @(negedge clk) begin
     if (core_in_reset && sym_ready) begin
@@ -605,50 +614,55 @@ module pinnacle_ldpc_tb;
     logic [65:0] word;
     dec_ready = pick_ready();
     word = {dec_parity_ok, dec_last, dec_data};
-    if (held_valid && !core_in_reset && (!dec_valid || word != held_word)) begin
-      fail($sformatf("decoded word changed while dec_ready was low: %017h became %017h (dec_valid %b)",
-                     held_word, word, dec_valid));
+    if (!core_reset_seen) begin
+      held_valid = 1'b0;
     end
-    if (dec_valid && dec_ready) begin
-      dec_transfers = dec_transfers + 1;
-      progress_cycle = clk_cycle;
-      if (sink_check) begin
-        if (sink_index >= dec_count) begin
-          fail($sformatf("word %017h beyond the %0d expected words of case %s", word, dec_count, loaded_case));
-        end
-        else if (word != dec_memory[sink_index][65:0]) begin
-          fail($sformatf("case %s word %0d (position %0d, column block %0d): expected %017h, got %017h",
-                         loaded_case, sink_index, sink_index / WORDS_PER_POSITION,
-                         sink_index % WORDS_PER_POSITION, dec_memory[sink_index][65:0], word));
-        end
-        sink_index = sink_index + 1;
+    else begin
+      if (held_valid && !core_in_reset && (!dec_valid || word != held_word)) begin
+        fail($sformatf("decoded word changed while dec_ready was low: %017h became %017h (dec_valid %b)",
+                       held_word, word, dec_valid));
       end
-      if (dec_parity_ok && !dec_last) begin
-        fail("dec_parity_ok is high on a word that is not the last of its position");
-      end
-      if (dec_last != (words_in_position == WORDS_PER_POSITION - 1)) begin
-        fail($sformatf("dec_last is %b on word %0d of a position", dec_last, words_in_position));
-      end
-      words_in_position = dec_last ? 0 : words_in_position + 1;
-      if (dec_last) begin
-        epoch_releases = epoch_releases + 1;
-        if (!dec_parity_ok) begin
-          epoch_parity_errors = epoch_parity_errors + 1;
-          case_parity_errors = case_parity_errors + 1;
-          irq_parity_errors = irq_parity_errors + 1;
+      if (dec_valid && dec_ready) begin
+        dec_transfers = dec_transfers + 1;
+        progress_cycle = clk_cycle;
+        if (sink_check) begin
+          if (sink_index >= dec_count) begin
+            fail($sformatf("word %017h beyond the %0d expected words of case %s", word, dec_count, loaded_case));
+          end
+          else if (word != dec_memory[sink_index][65:0]) begin
+            fail($sformatf("case %s word %0d (position %0d, column block %0d): expected %017h, got %017h",
+                           loaded_case, sink_index, sink_index / WORDS_PER_POSITION,
+                           sink_index % WORDS_PER_POSITION, dec_memory[sink_index][65:0], word));
+          end
+          sink_index = sink_index + 1;
         end
-        if (release_count == 0) begin
-          first_release_cycle = clk_cycle;
-          first_release_ns = $realtime;
+        if (dec_parity_ok && !dec_last) begin
+          fail("dec_parity_ok is high on a word that is not the last of its position");
         end
-        last_release_cycle = clk_cycle;
-        last_release_ns = $realtime;
-        release_count = release_count + 1;
-        stall_until_cycle = clk_cycle + paced_stall(release_count);
+        if (dec_last != (words_in_position == WORDS_PER_POSITION - 1)) begin
+          fail($sformatf("dec_last is %b on word %0d of a position", dec_last, words_in_position));
+        end
+        words_in_position = dec_last ? 0 : words_in_position + 1;
+        if (dec_last) begin
+          epoch_releases = epoch_releases + 1;
+          if (!dec_parity_ok) begin
+            epoch_parity_errors = epoch_parity_errors + 1;
+            case_parity_errors = case_parity_errors + 1;
+            irq_parity_errors = irq_parity_errors + 1;
+          end
+          if (release_count == 0) begin
+            first_release_cycle = clk_cycle;
+            first_release_ns = $realtime;
+          end
+          last_release_cycle = clk_cycle;
+          last_release_ns = $realtime;
+          release_count = release_count + 1;
+          stall_until_cycle = clk_cycle + paced_stall(release_count);
+        end
       end
+      held_valid = dec_valid && !dec_ready;
+      held_word = word;
     end
-    held_valid = dec_valid && !dec_ready;
-    held_word = word;
   end
 
   // Verdict
