@@ -121,9 +121,17 @@ $(BUILD)/extract.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/extract.tcl $(COMMON
 $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 	@$(call run,11_extract,env STAGE=11_route $(OPENROAD) $(ROOT)/flow/extract.tcl)
 
+# VT_SWAP=0 passes the routed database on unchanged
+VT_SWAP ?= 1
+ifeq ($(VT_SWAP),1)
 $(BUILD)/vt.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/vt_swap.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
 $(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
 	@$(call run,11_vt,$(OPENROAD) $(ROOT)/flow/vt_swap.tcl)
+else
+$(BUILD)/vt.inputs: $(BUILD)/11_route.odb
+$(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
+	cp $(BUILD)/11_route.odb $@
+endif
 
 $(BUILD)/final.inputs: $(BUILD)/11_vt.odb $(ROOT)/flow/final.tcl $(COMMON)
 $(BUILD)/12_final.odb: $(BUILD)/final.inputs

@@ -1,7 +1,8 @@
 # Boxes of the placed design for the layout picture, one group per unit
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
-read_stage 7_place
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place"}]
+read_stage $stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set groups {
@@ -17,7 +18,7 @@ set groups {
   u_*_mem/*                 wrappers
 }
 
-set boxes [open $build_dir/7_place.boxes w]
+set boxes [open $build_dir/$stage.boxes w]
 proc box {group rect} {
   upvar boxes boxes dbu dbu
   puts $boxes [format "%s %.3f %.3f %.3f %.3f" $group \
@@ -27,6 +28,7 @@ proc box {group rect} {
 box die [$block getDieArea]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} continue
   if {[[$inst getMaster] isBlock]} {
     box macro [$inst getBBox]
     continue

@@ -4,14 +4,24 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 set mode $::env(MODE)
-read_stage 7_place
-read_timing_libraries
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+read_stage $stage
+read_timing_libraries $corner
+if {$stage ne "7_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints $mode
 set_parasitic_estimates
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report_dir $build_dir/reports
-set report [open $report_dir/timing_$mode.txt w]
+set label [expr {$stage eq "7_place" ? $mode : "${stage}_${mode}_$corner"}]
+set report [open $report_dir/timing_$label.txt w]
 proc section {title body} {
   upvar report report
   puts $report "\n== $title\n"
@@ -86,7 +96,7 @@ foreach line [split $findings \n] {
 puts $report "\n== Constraint check\n\n$findings"
 close $report
 
-set summary [open $report_dir/timing_$mode.summary w]
+set summary [open $report_dir/timing_$label.summary w]
 puts $summary [format "mode %s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $mode \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]

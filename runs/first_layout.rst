@@ -34,6 +34,40 @@ overflow at 27.7% of the tracks (M2 54%, M3 42%, M4 32%, M5 12%, M6 10%, M7
   [INFO RSZ-0032] Inserted 926 hold buffers.
   after repair: setup 5.3 ps, tns 0.0 ps, hold 9.6 ps
 
+The flow's reports on the global routes (``flow/report.tcl`` with STAGE=10_grt,
+one corner a session) give these slacks:
+
+=======  ======  ==========  ==========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  ==========
+func     SS      +3.6        +19.9
+func     FF      +201.3      +9.6
+shift    SS      +1,414.5    +6.0
+shift    FF      +1,632.3    +9.6
+=======  ======  ==========  ==========
+
+The worst functional setup path is an input port, whose budget counts from the
+mean clock arrival (400.6 ps) while its register is clocked at 359.9 ps::
+
+                      400.0  800.6 v input external delay
+     1   17.7   54.6   36.2  836.8 v sym_first (in)
+     6   29.7  171.1   94.8 1005.8 ^ u_input_buffer/_1715_/Y (AND5x2_ASAP7_75t_SL)
+    10   27.1  155.2  107.9 1113.7 ^ u_input_buffer/_1716_/Y (BUFx2_ASAP7_75t_SL)
+                            1304.1 ^ u_input_buffer/write_data[52]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                      359.9 1359.9   clock network delay (propagated)
+                               3.6   slack (MET)
+
+The worst hold path in both modes is an SRAM write-data input, whose 50 ps
+hold is met by four hold buffers::
+
+ 239.7  239.7   clock network delay (propagated)
+  33.6  273.2 ^ u_symbol_mem/wdata[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+  14.4  287.6 ^ u_symbol_mem/hold9090/Y (BUFx2_ASAP7_75t_R)
+        335.5   data arrival time
+ 293.0  293.0   clock network delay (propagated)
+  50.0  325.9   library hold time
+          9.6   slack (MET)
+
 The guide density map (doc/congestion.png) shows two warm areas, the demapper
 west of centre and the shifters in the centre. Neither overflows.
 
