@@ -23,4 +23,5 @@ clock_tree         9399254   clock tree       -124.5    -4.1      -98.6      -  
 first_layout       9399254   repair on tree   +5.2      0         +8.4       -         -       -
 first_layout       9399254   global route     +5.3      0         +9.6       0         -       -
 first_layout       60b1943   detailed, 20%    -         -         -          -         -       -
+first_layout       d5b939d   detailed, 1st    -         -         -          -         65,712  -
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -97,4 +97,34 @@ on, as the workers of earlier batches were freed::
   Completing 50% with 9984 violations.
   elapsed time = 00:25:36, memory = 21259.71 (MB).
 
-Routing now runs on the doubled gcells with 12 threads.
+On the doubled gcells with 12 threads the first pass completed in 56 minutes,
+with a peak of 29.6 GB, and left 65,712 violations, mostly on M2 and M3
+(recheck, end-of-line keep-out, spacing and shorts)::
+
+  [INFO DRT-0199]   Number of violations = 65712.
+  [INFO DRT-0267] cpu time = 10:15:31, elapsed time = 00:56:48, memory = 25080.41 (MB), peak = 29633.52 (MB)
+  Total wire length = 1250301 um.
+  Total number of vias = 2092537.
+
+The run was started with ROUTE_ITERATIONS=1 to get a database from the first
+pass alone, but the router's end iteration counts inclusively and it went on
+into the second pass, which was stopped so that this landing could be made.
+No routed database was written, so fill, GDS, the Vt swap, our own checks on
+the final layout and the sign-off run in both modes have not been made.
+
+What was run on the globally routed netlist instead (signoff run with files.odb
+set to 10_grt, --only function,logic and then gatesim): design, bench,
+coverage, mutants, structure, crossings, equivalence with synthesis and the
+RTL proof pass; size fails as listed (152,940 logic cells); gatesim first
+failed on every run from the all-ones start, since the bench counted link
+words during the synchronizer's two edges after power-up, and passes 24 of 24
+since the bench counts only from the core's first reset.
+
+Next
+====
+
+The second pass has about 65,000 violations to clear, which at this size
+takes several more router passes of up to an hour each, so the route must run
+to completion in a session of its own with ``make signoff``. Ordering the
+scan chains by clock branch would remove most of the 11,655 hold buffers
+before routing, which may also ease M2 and M3; that has not been tried.

@@ -16,16 +16,20 @@ east edge).
 
 The block is not signed off. It has been through synthesis, placement, clock
 tree, repair at SS and FF, and global routing with no overflow. Detailed
-routing needed its memory cut to fit this machine (runs/first_layout.rst), and
-the full sign-off run in both modes has not been made yet; the sign-off
+routing needed its memory cut to fit this machine, and its first pass ended
+with 65,712 violations; the route has not been run to completion, so there is
+no GDS and no full sign-off run yet (runs/first_layout.rst). The sign-off
 function and logic checks have been run on the globally routed netlist.
+
+![Globally routed block, cells coloured by unit](doc/layout_global_route.png)
 
 ![Global-route guide density, blue low to red high](doc/congestion.png)
 
 ## Targets and results
 
-Figures come from the flow at commit 249b285 (RTL unchanged since 64eb97d)
-unless a row says otherwise. Timing is at SS 0.63 V 100 C (setup) and the worse
+Figures come from the flow at commit 673a439 (RTL unchanged since 64eb97d)
+unless a row says otherwise; the databases named in a row (8_cts, 9_repair,
+10_grt) are stages of that flow. Timing is at SS 0.63 V 100 C (setup) and the worse
 of SS and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The
 SRAM timing views are typical only, so every SRAM figure is an estimate.
 
@@ -42,7 +46,11 @@ SRAM timing views are typical only, so every SRAM figure is an estimate.
 | hold after the tree, SS and FF | >= 0 | +8.4 ps, 10,729 hold buffers (9_repair) |
 | global route | no overflow | 0 overflow, 27.7% of tracks, 1,548,025 um (10_grt) |
 | setup and hold on global routes | >= 0 | +5.3 ps, hold +9.6 ps, 926 more hold buffers (10_grt) |
-| detailed route | clean | open: running on doubled gcells, see runs/first_layout.rst |
+| detailed route | clean | open: first pass 65,712 violations, 1,250,301 um, 2,092,537 vias, 57 min, 29.6 GB peak on doubled gcells; not completed |
+| gate-level simulation, synthesis and global-route netlists | every bench run from three random starts and all ones | pass, 24 of 24 (signoff gatesim on 10_grt, commit d5b939d) |
+| RTL proof of the global-route netlist | proved | pass, 6 of 6 items (signoff rtl on 10_grt) |
+| timing on global routes, func | WNS >= 0, hold >= 0 | +3.6 ps at SS, hold +9.6 ps at FF (`flow/report.tcl`, STAGE=10_grt) |
+| timing on global routes, shift | WNS >= 0, hold >= 0 | +1,414.5 ps at SS, hold +6.0 ps at SS |
 | clock insertion at SS, clk | <= 350 ps | 464.3 ps (open, runs/clock_tree.rst) |
 | clock skew at SS, clk, all sinks | <= 80 ps | 158.7 ps (open) |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 135.3 ps, 18.2 ps |
@@ -122,15 +130,20 @@ Closed:
   and mutants pass and run in CI
 - floorplan, power grid, scan chains, placement, clock tree, repair at SS and
   FF in both modes, global routing without overflow
-- on the globally routed netlist: equivalence with synthesis, structure and
-  crossings pass, every chain shifts through, and no control output is
-  unknown after reset
+- on the globally routed netlist: equivalence with synthesis, the RTL proof,
+  gate-level simulation, structure and crossings pass; every chain shifts
+  through and no control output is unknown after reset (on 9_repair)
 
 Open:
 
-- detailed routing, fill, GDS, the Vt swap and the full sign-off run in both
-  modes. The router's memory first outgrew the machine; on doubled gcells it
-  fits (runs/first_layout.rst), and the run is the next step.
+- detailed routing, fill, GDS, the Vt swap, IR drop, our own checks on the
+  final layout and the full sign-off run in both modes. The router's memory
+  first outgrew the machine; on doubled gcells it fits, and its first pass
+  left 65,712 violations (runs/first_layout.rst). The later passes and
+  everything after them have not been run.
+- the SRAMs are clocked after, not ahead of, their write-data registers (the
+  worst hold path has the symbol memory 53 ps late), so their 50 ps of hold
+  is met by hold buffers rather than by early clocking.
 - clock tree: 464.3 ps of insertion and 158.7 ps of skew on clk against 350 and
   80 ps (runs/clock_tree.rst). The tree builder balances the 66 gated branches
   with delay buffers and the lanes' leaves are long; our own tree is needed.
