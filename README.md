@@ -104,8 +104,7 @@ file.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that brings this section, with its RTL
-unchanged since 64eb97d. The 48% starting utilization gave a die of 298.94 x
+The RTL is frozen at commit b4dd5a7, whose RTL is unchanged since 64eb97d. The 48% starting utilization gave a die of 298.94 x
 198.72 um (59,406 um2) and a core of 294.6 x 194.4 um. Later RTL changes need
 a reason from a report, a review or a failing test.
 
