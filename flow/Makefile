@@ -40,7 +40,7 @@ run = start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan place cts repair grt route final gds reports clean FORCE
+.PHONY: synth floorplan place cts repair grt route eco final gds reports clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -86,9 +86,11 @@ $(BUILD)/7_place.odb: $(BUILD)/detail.inputs
 
 # Clock tree
 cts: $(BUILD)/8_cts.odb
-$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/cts.tcl $(SDC) $(COMMON)
+# CTS_SCRIPT=cts_tree.tcl builds the tree with the least skew so far, and more insertion
+CTS_SCRIPT ?= cts.tcl
+$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/$(CTS_SCRIPT) $(SDC) $(COMMON)
 $(BUILD)/8_cts.odb: $(BUILD)/cts.inputs
-	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/cts.tcl)
+	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/$(CTS_SCRIPT))
 
 # Repair on the tree, global and detailed routing, fill, GDS
 repair: $(BUILD)/9_repair.odb
@@ -116,21 +118,33 @@ $(BUILD)/route_iterations.txt: FORCE
 $(BUILD)/11_route.odb: $(BUILD)/route.inputs
 	@$(call run,11_route,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/route.tcl)
 
-# Leakage recovery by Vt swap on the routed design, timed on its extracted wires
+# Timing ECO on the extracted wires of the route, then leakage recovery by Vt swap
 $(BUILD)/extract.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/extract.tcl $(COMMON)
 $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 	@$(call run,11_extract,env STAGE=11_route $(OPENROAD) $(ROOT)/flow/extract.tcl)
 
-# VT_SWAP=0 passes the routed database on unchanged
-VT_SWAP ?= 1
+eco: $(BUILD)/11_eco.odb
+$(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
+	@$(call run,11_eco,$(OPENROAD) $(ROOT)/flow/eco.tcl)
+
+$(BUILD)/eco_extract.inputs: $(BUILD)/11_eco.odb $(ROOT)/flow/extract.tcl $(COMMON)
+$(BUILD)/11_eco.spef: $(BUILD)/eco_extract.inputs
+	@$(call run,11_eco_extract,env STAGE=11_eco $(OPENROAD) $(ROOT)/flow/extract.tcl)
+
+# The Vt swap is off by default. On the globally routed design, 63,457 cells
+# swapped to RVT and back in one session left hold at -51.6 ps where it had
+# been +8.4 ps, so the session's slacks can't judge a round: each round needs
+# timing in a fresh session first. VT_SWAP=0 passes the routed database on.
+VT_SWAP ?= 0
 ifeq ($(VT_SWAP),1)
-$(BUILD)/vt.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/vt_swap.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/vt.inputs: $(BUILD)/11_eco.odb $(BUILD)/11_eco.spef $(ROOT)/flow/vt_swap.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
 $(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
 	@$(call run,11_vt,$(OPENROAD) $(ROOT)/flow/vt_swap.tcl)
 else
-$(BUILD)/vt.inputs: $(BUILD)/11_route.odb
+$(BUILD)/vt.inputs: $(BUILD)/11_eco.odb
 $(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
-	cp $(BUILD)/11_route.odb $@
+	cp $(BUILD)/11_eco.odb $@
 endif
 
 $(BUILD)/final.inputs: $(BUILD)/11_vt.odb $(ROOT)/flow/final.tcl $(COMMON)

@@ -107,7 +107,7 @@ def main():
     grid = [[None] * columns for _ in range(rows)]
     with open(arguments.input) as lines:
         for record in csv.DictReader(lines):
-            x, y, volts = float(record["x"]), float(record["y"]), float(record["voltage"])
+            x, y, volts = float(record["X location"]), float(record["Y location"]), float(record["Voltage"])
             column, row = int(x / arguments.bin), int(y / arguments.bin)
             if 0 <= column < columns and 0 <= row < rows:
                 drop = abs(arguments.supply - volts)

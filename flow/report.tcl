@@ -13,7 +13,9 @@ if {$stage ne "7_place"} {
 }
 read_constraints $mode
 set_parasitic_estimates
-if {[grt::have_routes]} {
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -5,13 +5,13 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
-read_stage 11_route
+read_stage 11_eco
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/11_route.spef
+  read_spef -corner $corner $build_dir/11_eco.spef
 }
 slacks "routed, before the swap"
 

@@ -24,4 +24,8 @@ first_layout       9399254   repair on tree   +5.2      0         +8.4       -  
 first_layout       9399254   global route     +5.3      0         +9.6       0         -       -
 first_layout       60b1943   detailed, 20%    -         -         -          -         -       -
 first_layout       d5b939d   detailed, 1st    -         -         -          -         65,712  -
+first_layout       ef83f6d   detailed, clean  -20.3     -0.03     -40.2      -         0       -
+first_layout       ef83f6d   ECO, Vt swap     +23.7     0         -2.9 func  -         0       -
+scan_order         scratch   repair on tree   +5.2      0         +4.5       -         -       -
+scan_order         scratch   global route     +4.8      0         +10.0      0         -       -
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

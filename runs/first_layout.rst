@@ -120,11 +120,101 @@ failed on every run from the all-ones start, since the bench counted link
 words during the synchronizer's two edges after power-up, and passes 24 of 24
 since the bench counts only from the core's first reset.
 
+Detailed routing, completed
+===========================
+
+The route was run again from the same globally routed database with the
+router's default 64 passes, doubled gcells and 12 threads. It ended clean
+after eight passes, in 3 hours 5 minutes with a peak of 32.9 GB::
+
+  pass 0  65,712 violations  66 min       pass 4  20 violations   4 min
+  pass 1  10,098 violations  49 min       pass 5  7 violations
+  pass 2   9,154 violations  43 min       pass 6  7 violations
+  pass 3     451 violations  19 min       pass 7  0 violations    5 min
+  Total wire length = 1228282 um.
+  Total number of vias = 1962791.
+
+Fill (886,242 plain filler cells of all three flavours), the final database
+and DEF, and the GDS followed (``flow/final.tcl``, ``flow/gds.sh``).
+
+Sign-off run on the routed layout
+=================================
+
+``signoff run signoff/pinnacle_ldpc.toml --record`` ran on the routed and
+filled layout before any ECO, in both modes at SS, TT and FF. Its items are
+in the README's table. The misses::
+
+  fail setup/func/SS: -0.020308 ns, u_decoder/min_entry[2]$_SDFF_PP0_/QN to
+       u_decoder/g_lane[23].u_lane/q_store[78]$_DFFE_PP_/D; 4 of 55211 endpoints miss
+  fail hold/func/FF: -0.002857 ns, u_demapper/u_datapath/metric[1][13]$_DFF_P_/QN to
+       u_input_buffer/write_data[41]$_DFFE_PP_/SI; 4 of 55204 endpoints miss
+  fail hold/shift/SS: -0.04021 ns, rst_n to u_reset_sync/u_sync/meta$_DFF_P_/D
+  fail slew/func/SS: 66 pins over; worst u_output_stage/memory[7][48]$_DFFE_PP_/SI 0.3998 ns (at most 0.32)
+  fail capacitance/func/SS: 1 pins over; worst u_decoder/g_lane[15].u_lane/_4553_/Y 23.7 fF (at most 23.04)
+
+The setup miss is a broadcast of the minimum-entry index to all 32 lanes
+through six BUFx16f buffers, all RVT::
+
+     2    2.8   47.7   80.2  433.2 ^ u_decoder/min_entry[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     6   20.1   68.4   40.1  473.2 v u_decoder/_1698_/Y (INVx4_ASAP7_75t_R)
+     6   22.4   18.2   59.4  532.6 v u_decoder/load_slew726/Y (BUFx16f_ASAP7_75t_R)
+    12   30.5   35.3  109.4  642.0 v u_decoder/wire724/Y (BUFx16f_ASAP7_75t_R)
+     ...
+    16   28.8   33.6   95.2  969.5 v u_decoder/wire720/Y (BUFx16f_ASAP7_75t_R)
+     1    0.6   18.2   38.0 1273.5 ^ u_decoder/g_lane[23].u_lane/_4001_/Y (OA21x2_ASAP7_75t_R)
+                             -20.3   slack (VIOLATED)
+
+The worst functional hold path is a scan input behind two hold buffers,
+2.9 ps short at FF. The shift-mode miss is rst_n into the reset
+synchronizer's first flop. Shift mode times rst_n as an input that the
+tester holds, against a register at 295 ps, while the synchronizer is
+clocked at 367 ps::
+
+   0.2950 v input external delay
+   0.3195 v rst_n (in)
+   0.3542 v input32/Y (BUFx2_ASAP7_75t_L)
+   0.3667 ^ u_reset_sync/u_sync/meta$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_L)
+   0.0199    0.3945   library hold time
+            -0.0402   slack (VIOLATED)
+
+Functional mode, whose view the flow repairs in, has no hold check on rst_n,
+so no stage saw this path. The slew misses are long wires that the
+estimates before routing put under the limit, the worst of them scan links.
+Static drop is 13.2 mV on VDD (1.89%) and 5.5 mV on VSS (0.78%), within the
+2% limit, worst at the posterior memories' supply pins (doc/ir_vdd.png).
+
+ECO on the routed database
+==========================
+
+``flow/eco.tcl`` (``make -f flow/Makefile eco``) times the routed design on
+its extracted wires at SS and FF and moves the logic of the failing setup
+paths to SLVT, which keeps every wire. On the session's own timing, 25 cells
+took setup from -20.3 to +23.7 ps::
+
+  routed: setup -20.3 ps, tns -29.4 ps, hold -2.9 ps
+  setup round 1, 25 cells to SLVT: setup 23.7 ps, tns 0.0 ps, hold -2.9 ps
+
+A fresh session on the ECO'd database (``flow/report.tcl`` with STAGE=11_eco
+and the route's SPEF, one corner a session) agrees: func SS setup +23.7 ps and
+hold +17.8 ps, func FF hold -2.9 ps as before.
+
+Two more repairs were tried and dropped. 75 hold buffers and three buffers on
+rst_n brought the session's hold to +5.0 ps, but the ECO route of their 152
+nets made the router cover the whole die again (11 GB before its first pass,
+29.7 GB at a fifth of it, beside the sign-off run) and it was killed for
+memory. Hold by RVT swap of 11 cells on the failing hold paths read -1,220.8
+ps of setup in the same session, which cannot be right for 11 cells, and it
+was taken out without finding the cause. The hold and slew misses therefore
+stand, and need the next routing pass (hold repair in the shift view, and
+slew margin at repair).
+
+The ECO'd database was written, but the sign-off run above was made on the
+layout before it. Its later checks may have read the ECO'd database, which
+replaced 12_final.odb while the run was still going; the GDS was not
+streamed again. Sign-off has not been run on the ECO'd layout.
+
 Next
 ====
 
-The second pass has about 65,000 violations to clear, which at this size
-takes several more router passes of up to an hour each, so the route must run
-to completion in a session of its own with ``make signoff``. Ordering the
-scan chains by clock branch would remove most of the 11,655 hold buffers
-before routing, which may also ease M2 and M3; that has not been tried.
+The next full pass takes the scan chains by clock branch (runs/scan_order.rst), repairs hold in the shift view before routing, and
+needs a sign-off run on the ECO'd layout.

@@ -2,6 +2,9 @@
 include = "signoff/pinnacle_ldpc.limits.toml"
 design = "design.json"
 
+# The full run reads 170,000 cells and 900,000 fill cells
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/12_final.odb"

@@ -1,0 +1,55 @@
+# Timing ECO on the routed design, timed on its extracted wires, by Vt swap
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+
+read_stage 11_route
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/11_route.spef
+}
+set_parasitic_estimates
+set_barred_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+slacks "routed"
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cells on the paths that a query returns, skipping flops and clock gates
+proc path_cells {paths} {
+  global block
+  set cells {}
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || [string match SDF* $master]} continue
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+# Only the Vt flavour changes, since the flavours share their layout, so the
+# wires stay as routed. An ECO route of 152 nets around 78 new buffers made
+# the router cover the whole die again, and it ran out of memory.
+
+# Setup: logic on the failing paths goes to SLVT
+set setup_margin 10
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps 0
+  foreach inst [path_cells [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]] {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [$db findMaster ${stem}SL]
+    incr swaps
+  }
+  slacks "setup round $round, $swaps cells to SLVT"
+  if {$swaps == 0} break
+}
+
+write_stage 11_eco

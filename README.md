@@ -14,53 +14,67 @@ red, output stage brown, macros grey (LLR and symbol memories on the west edge,
 posterior halves north and south of the demapper channel, record memory on the
 east edge).
 
-The block is not signed off. It has been through synthesis, placement, clock
-tree, repair at SS and FF, and global routing with no overflow. Detailed
-routing needed its memory cut to fit this machine, and its first pass ended
-with 65,712 violations; the route has not been run to completion, so there is
-no GDS and no full sign-off run yet (runs/first_layout.rst). The sign-off
-function and logic checks have been run on the globally routed netlist.
+The block is not signed off. It has been through every stage to GDS:
+synthesis, placement, clock tree, repair at SS and FF, global routing without
+overflow, detailed routing to zero violations, fill and GDS, and one full
+sign-off run in both modes on the routed layout (runs/first_layout.rst). That
+run misses setup by 20.3 ps, hold by 2.9 ps in functional mode and by 40.2 ps
+on rst_n in shift mode, and the slew limit on 66 pins. A Vt-swap ECO on the
+routed database takes setup to +23.7 ps in our own timing; it has not been
+signed off yet. The clock tree misses its insertion and skew targets.
 
-![Globally routed block, cells coloured by unit](doc/layout_global_route.png)
+![Routed block, cells coloured by unit](doc/layout_routed.png)
+
+![Static drop on VDD, blue low to red high (13.2 mV worst)](doc/ir_vdd.png)
 
 ![Global-route guide density, blue low to red high](doc/congestion.png)
 
 ## Targets and results
 
-Figures come from the flow at commit 673a439 (RTL unchanged since 64eb97d)
-unless a row says otherwise; the databases named in a row (8_cts, 9_repair,
-10_grt) are stages of that flow. Timing is at SS 0.63 V 100 C (setup) and the worse
-of SS and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The
-SRAM timing views are typical only, so every SRAM figure is an estimate.
+Layout figures come from the flow at commit ef83f6d (RTL unchanged since
+64eb97d), run on an earlier machine of this kind; its stages through routing
+equal those of the commit that records them, which adds the ECO stage; the sign-off
+figures are from `signoff run signoff/pinnacle_ldpc.toml --record` on that
+routed and filled layout, before the ECO. Timing is at SS 0.63 V 100 C
+(setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty. The SRAM timing views are typical only, so every SRAM figure is
+an estimate.
 
 | Item | Target | Measured |
 |---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`, FIGURE throughput_mbps) |
-| bench, bit-exact to the model | 12 runs pass | 12 of 12 pass (`make bench`) |
-| coverage, lines and branches | 90% | pass (signoff coverage check, in CI) |
-| mutants | 26 of 30, 14 of 20 control | pass (signoff mutants check, in CI) |
-| equivalence, netlist after global route against synthesis | proved | pass, 6 of 6 items (signoff equiv on 10_grt) |
-| structure and crossings, same netlist | pass | pass (7 of 7 items each) |
-| cells at synthesis | sign-off ceiling 150,000 logic cells | 152,940 (open, signoff/pending) |
-| setup after the tree, estimated wires | WNS >= 0 | +5.2 ps, TNS 0 (9_repair) |
-| hold after the tree, SS and FF | >= 0 | +8.4 ps, 10,729 hold buffers (9_repair) |
-| global route | no overflow | 0 overflow, 27.7% of tracks, 1,548,025 um (10_grt) |
-| setup and hold on global routes | >= 0 | +5.3 ps, hold +9.6 ps, 926 more hold buffers (10_grt) |
-| detailed route | clean | open: first pass 65,712 violations, 1,250,301 um, 2,092,537 vias, 57 min, 29.6 GB peak on doubled gcells; not completed |
-| gate-level simulation, synthesis and global-route netlists | every bench run from three random starts and all ones | pass, 24 of 24 (signoff gatesim on 10_grt, commit d5b939d) |
-| RTL proof of the global-route netlist | proved | pass, 6 of 6 items (signoff rtl on 10_grt) |
-| timing on global routes, func | WNS >= 0, hold >= 0 | +3.6 ps at SS, hold +9.6 ps at FF (`flow/report.tcl`, STAGE=10_grt) |
-| timing on global routes, shift | WNS >= 0, hold >= 0 | +1,414.5 ps at SS, hold +6.0 ps at SS |
-| clock insertion at SS, clk | <= 350 ps | 464.3 ps (open, runs/clock_tree.rst) |
-| clock skew at SS, clk, all sinks | <= 80 ps | 158.7 ps (open) |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 135.3 ps, 18.2 ps |
-| Vt mix after the tree | SLVT <= 35%, RVT >= 30% | 21.9% SLVT, 56.5% RVT, 21.7% LVT (8_cts) |
-| TT standard-cell leakage | before and after recovery | 456.0 uW on the globally routed design, before recovery (`scripts/leakage.tcl`) |
+| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items (full run) |
+| coverage, lines and branches | 90% | pass (full run, and in CI) |
+| mutants | 26 of 30, 14 of 20 control | pass (full run, and in CI) |
+| equivalence, final netlist against synthesis | proved | pass, 6 of 6 items (full run) |
+| RTL proof of the final netlist | proved | pass, 6 of 6 items (full run) |
+| structure and crossings | pass | pass, 7 of 7 items each (full run) |
+| cells | sign-off ceiling 150,000 logic cells | 152,540 (open, signoff/pending) |
+| placement, grid, macros | pass | pass (full run) |
+| detailed route | clean | 0 violations after 8 passes, 1,228,282 um, 1,962,791 vias, 3 h 5 min, 32.9 GB peak (11_route) |
+| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 items (full run; DRC on 120 of 600 windows, as signoff samples a die this size) |
+| power on the workload | - | pass, 4 of 4 items (full run) |
+| static IR drop | <= 2% per rail | VDD 13.2 mV (1.89%), VSS 5.5 mV (0.78%), pass (full run) |
+| setup, func SS | WNS >= 0 | -20.3 ps, 4 endpoints (full run); +23.7 ps after the Vt-swap ECO (`flow/report.tcl` on 11_eco, not signed off) |
+| hold, func | >= 0 at SS, TT, FF | -2.9 ps at FF, 4 endpoints (full run); unchanged by the ECO |
+| hold, shift | >= 0 at SS, TT, FF | -40.2 ps at SS on rst_n into the reset synchronizer (full run) |
+| slew and capacitance | Liberty's and the SDC's limits | 66 pins over 320 ps at SS (worst 399.8 ps), one pin 0.7 fF over (open) |
+| parasitics, corners | pass | pass (full run) |
+| clock insertion at SS, clk | <= 350 ps | 431.4 ps on the routed layout (open, `scripts/block_figures.tcl`, extracted wires) |
+| clock skew at SS, clk, all sinks | <= 80 ps | 151.1 ps (open) |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 139.3 ps, 24.4 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 20.5% SLVT, 59.2% RVT, 20.3% LVT of 181,440 cells, before the ECO's 25 cells to SLVT |
+| TT standard-cell leakage | before and after recovery | 456.8 uW on the routed layout (`scripts/leakage.tcl`); no recovery has been run |
 | outline | 3:2 at 48% starting utilization | die 298.94 x 198.72 um (59,406 um2), core 294.6 x 194.4 um, 48.00% |
-| utilization after the tree | - | 52.7% (cells and macros over the core, fill excluded) |
-| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk; every chain shifts through (`scripts/netlist_sim/netlist_sim.sh scan` on 7_place and 9_repair) |
-| four-state reset | no control output unknown after reset | pass on 7_place and 9_repair (`netlist_sim.sh reset`, Icarus) |
-| static IR drop | <= 2% per rail | open: needs the routed database |
+| utilization, routed | - | 54.2% (cells and macros over the core, fill excluded) |
+| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk; every chain shifts through on the routed layout (`scripts/netlist_sim/netlist_sim.sh scan`) |
+| four-state reset | no control output unknown after reset | pass on the routed layout (`netlist_sim.sh reset`, Icarus) |
+
+The full run ended SIGNOFF FAIL: 24 checks passed (gatesim 24 of 24, routing,
+sdc, constrained, exceptions and goals among them), and slack, electrical and
+clocks failed (clock slew at TT 228.2 ps against 60 ps on 819 of 27,161 clock
+pins), with size open. Its figures are in runs/signoff.csv. Every miss is in
+signoff/pending.
 
 ## Required tools
 
@@ -119,6 +133,11 @@ clock insertion, skew, Vt mix and utilization figures
 (`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
 the Vt swap (`scripts/leakage.tcl`).
 
+On this machine the detailed route takes about 3 hours and 33 GB with 12
+threads (`ROUTE_THREADS`), and the full sign-off run over 2 hours. After the
+route, `flow/eco.tcl` swaps the logic of failing setup paths to SLVT on the
+extracted wires, and fill and GDS follow from its database.
+
 ## What is closed and what is open
 
 Closed:
@@ -128,28 +147,41 @@ Closed:
 - full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
   and mutants pass and run in CI
 - floorplan, power grid, scan chains, placement, clock tree, repair at SS and
-  FF in both modes, global routing without overflow
-- on the globally routed netlist: equivalence with synthesis, the RTL proof,
-  gate-level simulation, structure and crossings pass; every chain shifts
-  through and no control output is unknown after reset (on 9_repair)
+  FF, global routing without overflow, detailed routing to zero violations,
+  fill and GDS
+- on the final netlist: equivalence with synthesis, the RTL proof, structure
+  and crossings; DRC, LVS, grid, placement, macros, power and IR drop pass on
+  the routed layout; every chain shifts through and no control output is
+  unknown after reset
 
 Open:
 
-- detailed routing, fill, GDS, the Vt swap, IR drop, our own checks on the
-  final layout and the full sign-off run in both modes. The router's memory
-  first outgrew the machine; on doubled gcells it fits, and its first pass
-  left 65,712 violations (runs/first_layout.rst). The later passes and
-  everything after them have not been run.
-- the SRAMs are clocked after, not ahead of, their write-data registers (the
-  worst hold path has the symbol memory 53 ps late), so their 50 ps of hold
-  is met by hold buffers rather than by early clocking.
-- clock tree: 464.3 ps of insertion and 158.7 ps of skew on clk against 350 and
-  80 ps (runs/clock_tree.rst). The tree builder balances the 66 gated branches
-  with delay buffers and the lanes' leaves are long; our own tree is needed.
-  Listed in signoff/pending.
-- cells: 152,940 logic cells at synthesis against the ceiling of 150,000
-  (listed in signoff/pending). The lanes' storage dominates; a clock gate
-  for each Q entry row would remove about 8,000 hold gates.
+- setup (-20.3 ps), functional hold (-2.9 ps at FF) and shift hold on rst_n
+  (-40.2 ps) in the full run, and 66 slew misses. The Vt-swap ECO
+  (`flow/eco.tcl`) fixes setup in our own timing but has no sign-off run. An
+  ECO with hold buffers could not be routed: the router covered the whole die
+  again and ran out of memory. The rst_n path needs hold repair in the shift
+  view before routing, and the slew misses need margin at repair.
+- clock slew: 819 clock pins over 60 ps at TT (worst 228.2 ps), on the long
+  lane leaves of the builder's tree.
+- the ECO's database replaced 12_final.odb while the full run was going, so
+  its later checks may have read the ECO'd database; the GDS was not streamed
+  again after the ECO.
+- clock tree: 431.4 ps of insertion and 151.1 ps of skew on clk against 350 and
+  80 ps (runs/clock_tree.rst, runs/clock_tree_own.rst). Eight tries at our own
+  tree did not beat the builder's on both figures; the next needs a gate
+  distribution of its own and lane branches without outlying registers.
+- the Vt swap for leakage is off (`VT_SWAP=0`): its in-session slacks did not
+  return after cells were swapped and swapped back.
+- scan chains by clock branch cut the hold buffers through global routing from
+  11,655 to 3,766 (runs/scan_order.rst, a scratch copy of the stitching).
+  The flow keeps chains by location so that it rebuilds the routed layout;
+  the change goes into the next full pass.
+- cells: 152,540 logic cells against the ceiling of 150,000 (listed in
+  signoff/pending). The lanes' storage dominates; a clock gate for each Q
+  entry row would remove about 8,000 hold gates.
+- the SRAMs are clocked after, not ahead of, their write-data registers, so
+  their 50 ps of hold is met by hold buffers rather than by early clocking.
 - mutant survivors: a high bit of one of the demapper's odd multiples of y x n
   (it only lowers the metric of a level that is never the maximum at large |y|,
   so it may be unobservable at the ports; not proved) and the demapper's gate
@@ -157,10 +189,9 @@ Open:
 - dec_parity_ok checks only the position's own row block, so an error pattern
   that closes a cycle through those checks passes; the model counted such
   positions at 21.0 to 21.5 dB.
-- hold repair took 11,655 buffers, nearly all on scan inputs between chain
-  neighbours on different gated clock branches; ordering the chains by clock
-  branch would save most of them.
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model), and the
   reset simulation tests one reset order only.
 - the two 256-deep SRAM wrappers repeat each other.
+- `flow/cts_tree.tcl` repeats the macro hookup of `flow/cts.tcl` (about 30
+  lines), since it is kept as an alternative to it.
