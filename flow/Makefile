@@ -88,9 +88,12 @@ $(BUILD)/7_place.odb: $(BUILD)/detail.inputs
 cts: $(BUILD)/8_cts.odb
 # CTS_SCRIPT=cts_tree.tcl builds the tree with the least skew so far, and more insertion
 CTS_SCRIPT ?= cts.tcl
-$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/$(CTS_SCRIPT) $(SDC) $(COMMON)
+$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/$(CTS_SCRIPT) $(ROOT)/flow/clock_slew.tcl $(SDC) $(COMMON)
 $(BUILD)/8_cts.odb: $(BUILD)/cts.inputs
 	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/$(CTS_SCRIPT))
+	@$(call run,8_clock_slew_1,env SLEW_IN=8_tree SLEW_OUT=8_slew_1 $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
+	@$(call run,8_clock_slew_2,env SLEW_IN=8_slew_1 SLEW_OUT=8_slew_2 $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
+	@$(call run,8_clock_slew_3,env SLEW_IN=8_slew_2 SLEW_OUT=8_cts $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
 
 # Repair on the tree, global and detailed routing, fill, GDS
 repair: $(BUILD)/9_repair.odb
@@ -103,7 +106,11 @@ $(BUILD)/repair.inputs: $(BUILD)/8_cts.odb $(ROOT)/flow/repair.tcl $(CORNERS_TCL
 $(BUILD)/9_repair.odb: $(BUILD)/repair.inputs
 	@$(call run,9_repair,$(OPENROAD) $(ROOT)/flow/repair.tcl)
 
-$(BUILD)/grt.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/grt.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/shift.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/repair_shift.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/9_shift.odb: $(BUILD)/shift.inputs
+	@$(call run,9_shift,$(OPENROAD) $(ROOT)/flow/repair_shift.tcl)
+
+$(BUILD)/grt.inputs: $(BUILD)/9_shift.odb $(ROOT)/flow/grt.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
 $(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
 	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
 

@@ -100,10 +100,11 @@ foreach {iterm name} $macro_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 global_connect
-write_stage 8_cts
+write_stage 8_tree

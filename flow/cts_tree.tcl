@@ -133,4 +133,4 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 global_connect
-write_stage 8_cts
+write_stage 8_tree

@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 9_repair
+read_stage 9_shift
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
@@ -23,10 +23,13 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/conge
 estimate_parasitics -global_routing
 slacks "global route"
 
-# Repair on the routes' parasitics, then legalise and reroute what moved
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# Repair on the routes' parasitics, then legalise and reroute what moved.
+# The first routed layout lost 25 ps of setup and 12.5 ps of hold at FF
+# from these parasitics to the extracted ones, and had slew misses on long
+# wires: the margins cover part of that, and the ECO on the route the rest.
+repair_design -slew_margin 25 -cap_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

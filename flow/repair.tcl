@@ -19,7 +19,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
 slacks "before repair"
-repair_design
+# Slew and capacitance margins: the first routed layout had 66 pins over
+# the slew limit that the placement estimate put under it
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1

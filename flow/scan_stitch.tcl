@@ -1,9 +1,13 @@
-# Scan chains by placement, sourced after global placement
+# Scan chains by placement and clock branch, sourced after global placement
 #
 # The clk flops are cut into equal strips from west to east, one chain to a
-# strip. Each chain runs north up the strip's west half and back south down
-# its east half, so that both ends lie near the south edge and its scan pins.
-# The hclk flops form the last chain the same way.
+# strip. Within a strip the flops are chained branch by branch, a branch being
+# the clock gate that a flop's clock comes through (or the port for ungated
+# flops): the branches follow each other from west to east, and each runs
+# north up its west half and back south down its east half. Chain neighbours
+# on different branches of the tree see its skew as hold on the shift path,
+# so keeping them on one branch saves most of the hold buffers
+# (runs/scan_order.rst). The hclk flops form the last chain the same way.
 
 # Clock port that reaches a net, through buffers and clock gates
 proc clock_source {net} {
@@ -66,6 +70,50 @@ proc connect_scan_out {bterm net} {
   }
 }
 
+# Clock gate or port whose output clocks a flop, through buffers
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] of [$inst getName] has no driver"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Order a strip branch by branch, the branches from west to east by their mean x
+proc by_branch {flops} {
+  set members {}
+  foreach inst $flops {
+    dict lappend members [clock_branch $inst] $inst
+  }
+  set branches {}
+  dict for {branch insts} $members {
+    set sum 0
+    foreach inst $insts {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend branches [list $branch [expr {double($sum) / [llength $insts]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $branches] {
+    lappend order {*}[serpentine [dict get $members [lindex $entry 0]]]
+  }
+  return $order
+}
+
 proc stitch_chain {index flops} {
   global block
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -100,10 +148,12 @@ set count [llength $by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  stitch_chain $chain [serpentine [lrange $by_x $first $last]]
-  puts "scan chain $chain: [expr {$last - $first + 1}] flops on clk"
+  set strip [by_branch [lrange $by_x $first $last]]
+  stitch_chain $chain $strip
+  set branches [llength [lsort -unique [lmap inst $strip {clock_branch $inst}]]]
+  puts "scan chain $chain: [expr {$last - $first + 1}] flops on clk, $branches clock branches"
 }
-stitch_chain $scan_fabric_chain [serpentine $fabric_flops]
+stitch_chain $scan_fabric_chain [by_branch $fabric_flops]
 puts "scan chain $scan_fabric_chain: [llength $fabric_flops] flops on hclk"
 
 # Tie cells left without a load
