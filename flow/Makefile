@@ -106,13 +106,18 @@ $(BUILD)/repair.inputs: $(BUILD)/8_cts.odb $(ROOT)/flow/repair.tcl $(CORNERS_TCL
 $(BUILD)/9_repair.odb: $(BUILD)/repair.inputs
 	@$(call run,9_repair,$(OPENROAD) $(ROOT)/flow/repair.tcl)
 
-$(BUILD)/shift.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/repair_shift.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
-$(BUILD)/9_shift.odb: $(BUILD)/shift.inputs
-	@$(call run,9_shift,$(OPENROAD) $(ROOT)/flow/repair_shift.tcl)
+# Hold at one corner and in one mode a session, as sign-off times it
+$(BUILD)/hold.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/repair_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/9_hold.odb: $(BUILD)/hold.inputs
+	@$(call run,9_hold_func_FF,env MODE=func CORNER=FF HOLD_IN=9_repair HOLD_OUT=9_hold_1 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
+	@$(call run,9_hold_func_SS,env MODE=func CORNER=SS HOLD_IN=9_hold_1 HOLD_OUT=9_hold_2 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
+	@$(call run,9_hold_shift_FF,env MODE=shift CORNER=FF HOLD_IN=9_hold_2 HOLD_OUT=9_hold_3 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
+	@$(call run,9_hold_shift_SS,env MODE=shift CORNER=SS HOLD_IN=9_hold_3 HOLD_OUT=9_hold $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
 
-$(BUILD)/grt.inputs: $(BUILD)/9_shift.odb $(ROOT)/flow/grt.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/grt.inputs: $(BUILD)/9_hold.odb $(ROOT)/flow/grt.tcl $(ROOT)/flow/grt_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
 $(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
 	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
+	@$(call run,10_grt_hold,$(OPENROAD) $(ROOT)/flow/grt_hold.tcl)
 
 # Detailed routing takes the most time and memory; more threads take more memory
 ROUTE_ITERATIONS ?= 64

@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 9_shift
+read_stage 9_hold
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
@@ -18,6 +18,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Hold first, on the placement estimate, with the margin for the loss to
+# the extracted wires (the first routed layout lost 12.5 ps of hold at FF
+# from the global routes' parasitics). On the global routes every hold
+# buffer reroutes its nets at once: 2,963 endpoints under the margin took
+# over 20 minutes there without a first report. Hold paths are short and
+# depend on the tree, which both estimates time alike.
+estimate_parasitics -placement
+slacks "placement estimate, before hold repair"
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -29,7 +42,8 @@ slacks "global route"
 # wires: the margins cover part of that, and the ECO on the route the rest.
 repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# What the setup repair took from hold, on the routes' parasitics
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -41,5 +55,4 @@ slacks "after repair"
 check_placement -verbose
 
 global_connect
-write_guides $build_dir/10_grt.guide
-write_stage 10_grt
+write_stage 10_grt_both
