@@ -1,0 +1,119 @@
+===========
+Second pass
+===========
+
+The second full pass took the RTL of the first layout (unchanged since
+64eb97d) from synthesis through the flow again, on a fresh build folder, with
+four changes aimed at the misses of the first sign-off run
+(runs/first_layout.rst): scan chains by clock branch, a clock-pin slew repair
+after the tree, hold repaired one corner and one mode a session, and slew
+margins at repair. Figures through global routing come from the flow at
+commit e6d1911.
+
+Scan chains by clock branch
+===========================
+
+``flow/scan_stitch.tcl`` now chains each strip branch by branch, as measured
+in runs/scan_order.rst: a chain crosses from one clock gate's registers to
+another's 5 to 39 times instead of at most of its links. The hold buffers on
+the tree fell from 10,729 to 3,411, and the worst hold before repair from
+-98.6 to -69.2 ps (``9_repair`` log).
+
+Clock-pin slew
+==============
+
+Sign-off holds every clock pin to 60 ps at TT on extracted wires, and the
+first layout had 819 pins over it (worst 228.2 ps). On the new tree, read at
+SS on the placement estimate with propagated clocks, 1,399 clock pins were
+over 60 ps (worst 188.5 ps). The worst leaf drove 24 registers with 58 fF in
+34 ps at its output, but its two farthest registers, old-record bits of
+lane 9, saw 167 ps: the leaf's wire, not its driver, made the slew::
+
+     24   57.96   33.90   45.04  381.92 ^ clkbuf_leaf_7_u_decoder/g_lane[9].u_lane/lane_clk/Y (BUFx24_ASAP7_75t_SL)
+                 167.12   54.98  436.90 ^ u_decoder/g_lane[9].u_lane/old_record[48]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+``flow/clock_slew.tcl`` splits such a leaf in two along the longer side of
+its registers' box, at the cut with the least spread, and gives the second
+half a copy of the buffer at its centre; a net whose own driver is slow
+gets the driver one size up. In one session the timer did not follow these
+changes: six rounds read the same 1,399 pins while a fresh session read the
+result at 3. The flow therefore runs three sessions of one round each. Two
+faults were found on the way and fixed: splitting nets above the leaves put
+BUFx8 copies into the trunk (insertion 540.7 ps, skew 258.8 ps), so only
+leaves are split; and the builder's dummy loads had made most leaves look
+like inner nets.
+
+===========================================  ==========  =========  ===========
+``8_cts`` (``scripts/block_figures.tcl``)    clk ins.    clk skew   pins > 60 ps
+                                             (ps)        (ps)       (SS, est.)
+===========================================  ==========  =========  ===========
+first layout's tree                          464.3       158.7      -
+new tree, before the slew repair             -           -          1,399
+after three rounds (24, 10, 5 leaves split;  444.9       150.3      15
+63, 48, 23 drivers sized up)
+===========================================  ==========  =========  ===========
+
+The 15 pins left over read at most 69.9 ps at SS, about 47 ps at TT by the
+1.5 ratio of SS to TT slews measured on the lanes' outputs.
+
+Hold, one corner a session
+==========================
+
+The port budgets count from a reference register near the mean clock
+arrival, chosen when the SDC is read. With SS and FF loaded in one session,
+as in repair on the tree, that register suits both corners at once, while
+sign-off times each corner alone against the register nearest that corner's
+own mean. After repair on the tree the two-corner session read hold at
++4.8 ps, and FF alone read rst_n and sym_q into their first flops at
+-13.4 ps::
+
+   222.8  222.8   clock network delay (propagated)
+     0.0  222.8 v input external delay
+    32.2  255.1 v rst_n (in)
+    23.9  279.0 v input32/Y (BUFx2_ASAP7_75t_L)
+     0.1  279.1 v u_reset_sync/u_sync/meta$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)
+   ...
+   -13.4   slack (VIOLATED)
+
+This is why the first sign-off run found rst_n at -40.2 ps in shift mode
+where the flow had seen nothing. ``flow/repair_hold.tcl`` now repairs hold
+in func and shift at FF and at SS, one session each (94, 0, 3 and 0 buffers).
+The global-route stage repairs hold with a 15 ps margin on the placement
+estimate before routing (3,537 buffers): on the global routes each hold
+buffer rerouted its nets at once, and a first try had not reported after
+20 minutes; a second, which repaired hold after routing on the placement
+estimate, crashed in incremental routing. ``flow/grt_hold.tcl`` then routes
+again with FF alone and repairs what is left (scan_in[3] into lane 9 at
+-5.6 ps, 7 buffers).
+
+Global routing
+==============
+
+``flow/report.tcl`` on ``10_grt``, one corner a session, global-route
+parasitics:
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +5.0        +23.0
+func    FF      +193.9      +5.8
+shift   SS      +1,407.3    +23.0
+shift   FF      +1,630.7    +5.8
+======  ======  ==========  ==========
+
+Global routing has no overflow (M2 53.9%, M3 43.6%, M4 31.5% of tracks).
+The design has 177,651 cells (181,440 in the first layout) and about 7,050
+hold buffers (11,655), at 53.8% utilization; clk insertion and skew are as
+after the tree.
+
+Sign-off checks on the globally routed netlist
+==============================================
+
+``signoff run`` with a copy of the configuration whose database was
+``10_grt`` (``--only equiv,rtl,structure,crossings``, then ``--only
+gatesim``) passed: equiv 6 of 6 items, rtl 6 of 6, structure 7 of 7,
+crossings 7 of 7, gatesim 24 of 24 (52 minutes). The chains by clock
+branch and the new hold and clock buffers therefore keep the netlist equal
+to synthesis and to the RTL. Detailed routing changes no logic, and the ECO
+after it only changes Vt flavours, but these checks were not run on the
+final database.
