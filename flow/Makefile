@@ -136,9 +136,23 @@ $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 	@$(call run,11_extract,env STAGE=11_route $(OPENROAD) $(ROOT)/flow/extract.tcl)
 
 eco: $(BUILD)/11_eco.odb
-$(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+# HOLD_ECO=1 adds delay buffers on the input-port paths that sign-off finds
+# short at FF and routes their nets again (flow/eco_hold.tcl). It is off by
+# default: its first run, beside a sign-off run, reached 31 GB in the
+# router's first pass and was stopped, so it has not yet given a layout.
+HOLD_ECO ?= 0
+$(BUILD)/hold_eco.txt: FORCE
+	@mkdir -p $(BUILD)
+	@echo $(HOLD_ECO) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON) $(BUILD)/hold_eco.txt
 $(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
 	@$(call run,11_eco,$(OPENROAD) $(ROOT)/flow/eco.tcl)
+ifeq ($(HOLD_ECO),1)
+	@$(call run,11_eco_hold,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/eco_hold.tcl)
+else
+	cp $(BUILD)/11_eco_setup.odb $@
+endif
 
 $(BUILD)/eco_extract.inputs: $(BUILD)/11_eco.odb $(ROOT)/flow/extract.tcl $(COMMON)
 $(BUILD)/11_eco.spef: $(BUILD)/eco_extract.inputs

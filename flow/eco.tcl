@@ -52,4 +52,4 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swaps == 0} break
 }
 
-write_stage 11_eco
+write_stage 11_eco_setup

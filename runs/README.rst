@@ -28,4 +28,9 @@ first_layout       ef83f6d   detailed, clean  -20.3     -0.03     -40.2      -  
 first_layout       ef83f6d   ECO, Vt swap     +23.7     0         -2.9 func  -         0       -
 scan_order         scratch   repair on tree   +5.2      0         +4.5       -         -       -
 scan_order         scratch   global route     +4.8      0         +10.0      0         -       -
+second_pass        efac2c2   repair on tree   +4.0      0         +4.8       -         -       -
+second_pass        e6d1911   global route     +5.0      0         +5.8       0         -       -
+second_pass        e6d1911   detailed, clean  +5.3      0         -          -         0       -
+second_pass        e6d1911   ECO, own timing  +16.7     0         -10.1      -         0       -
+second_pass        e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

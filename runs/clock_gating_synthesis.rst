@@ -45,6 +45,52 @@ entries), 64 clock 31 (final state) and 33 clock 60 (old record); five clock
 128 to 1,920 flops (the record unit's prefetch shift register, the output
 stage, the posterior, LLR and record memory wrappers).
 
+Through the clock tree
+======================
+
+A trial put the change into a copy of the flow and ran it through repair on
+the tree (3 threads, beside the second layout's route). Synthesis took a
+project script given to ORFS as SYNTH_SCRIPT, which wraps the flop mapping
+command and runs ORFS's own script unchanged::
+
+  yosys -import
+  rename dfflibmap dfflibmap_without_gates
+  proc dfflibmap {args} {
+    global done
+    if {![info exists done]} {
+      set done 1
+      dfflegalize -cell {$_SDFFCE_????_} 01 {t:$_SDFFE_*}
+      opt_merge
+      opt_clean
+      clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+    }
+    dfflibmap_without_gates {*}$args
+  }
+  source $::env(SCRIPTS_DIR)/synth.tcl
+
+The scan stage moved the 1,179 gates' SE pins from 43 tie-low cells to
+scan_en. The floorplan sizes the core from the netlist's area at 48%, so
+the die shrank to 281.88 x 185.76 um (52,362 um2).
+
+==================================  ============  ==========================
+Figure                              trial         second layout's flow
+==================================  ============  ==========================
+cells after the tree                139,216       169,902
+clk insertion after the tree        532.2 ps      444.9 ps
+clk skew after the tree             201.5 ps      150.3 ps
+setup before / after repair         -194.1 /      -128.7 / +4.0 ps
+                                    -12.9 ps
+hold buffers, repair on the tree    6,810         3,411
+==================================  ============  ==========================
+
+The latest sinks were lane posterior-output registers on the RTL's lane
+gate, behind delay buffers that the tree builder added to match the
+branches with a second gate; chains crossed 40 to 211 clock branches each
+(5 to 39 before). Two setup endpoints stayed short after repair: dec_valid
+(-12.9 ps, from rst_n through the reset logic and the output stage) and an
+inferred gate's enable (-2.5 ps). Hold at a corner alone, global and
+detailed routing and every check but size were not run on the trial.
+
 What it would take
 ==================
 
@@ -59,6 +105,9 @@ The change is not in the flow. Before it can be:
   flops), and most branches are eight flops. Each gate's enable gets a
   clock-gating setup check. The tree's skew, which already misses, has to
   be measured again.
+- the tree: the gated branches below the lanes' own gates need balancing
+  of their own, or gates at one level only, before the insertion and skew
+  come back to today's.
 - checks: equivalence, the RTL proof, crossings, gate-level simulation and
   the scan shift simulation were not run on these netlists; only the size
   check was.

@@ -117,3 +117,42 @@ branch and the new hold and clock buffers therefore keep the netlist equal
 to synthesis and to the RTL. Detailed routing changes no logic, and the ECO
 after it only changes Vt flavours, but these checks were not run on the
 final database.
+
+Detailed routing
+================
+
+``make -f flow/Makefile route`` on ``10_grt`` (12 threads, doubled gcells,
+the router's default 64 passes) ended clean after eight passes, in 1 hour
+29 minutes with a peak of 33.3 GB::
+
+  violations by pass: 64,071  10,347  8,882  347  19  2  2  0
+  Total wire length = 1240881 um.
+  Total number of vias = 1946664.
+
+The first layout's route took 3 hours 5 minutes on an earlier machine; this
+machine is faster, so the times do not compare.
+
+ECO and final layout
+====================
+
+``flow/eco.tcl`` on the extracted route (SS and FF in one session) moved 9
+cells of the worst setup paths to SLVT: setup +5.3 to +16.7 ps, hold read
++1.3 ps in that session. Fill, the final database and the GDS followed.
+
+Our own timing on the ECO database, one corner a session with the route's
+SPEF (``flow/report.tcl``):
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +16.7       +5.0
+func    TT      +141.9      +0.6
+func    FF      +202.8      -7.2
+shift   SS      +1,443.5    +5.0
+shift   TT      +1,580.5    +0.6
+shift   FF      +1,657.3    -10.1
+======  ======  ==========  ==========
+
+The two misses at FF are input-port paths: scan_in[3] into lane 9
+(behind a hold buffer and the port's buffer) and, in shift mode, rst_n into
+the reset synchronizer (behind two hold buffers and the port's buffer).

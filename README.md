@@ -14,66 +14,72 @@ red, output stage brown, macros grey (LLR and symbol memories on the west edge,
 posterior halves north and south of the demapper channel, record memory on the
 east edge).
 
-The block is not signed off. It has been through every stage to GDS:
-synthesis, placement, clock tree, repair at SS and FF, global routing without
-overflow, detailed routing to zero violations, fill and GDS, and one full
-sign-off run in both modes on the routed layout (runs/first_layout.rst). That
-run misses setup by 20.3 ps, hold by 2.9 ps in functional mode and by 40.2 ps
-on rst_n in shift mode, and the slew limit on 66 pins. A Vt-swap ECO on the
-routed database takes setup to +23.7 ps in our own timing; it has not been
-signed off yet. The clock tree misses its insertion and skew targets.
+The block is not signed off. It has been through every stage to GDS twice,
+and each layout through a full sign-off run in both modes at SS, TT and FF.
+The second layout (runs/second_pass.rst) meets setup in every mode and
+corner (+12.6 ps), routes clean, and passes DRC, LVS, IR drop, equivalence
+and gate-level simulation. It misses hold on a few input-port paths
+(scan_in[3] by 15.3 ps, rst_n by 18.2 ps in shift mode, four sym bits by
+up to 3.7 ps, all at FF), the slew limit on 3 pins by up to 13 ps, the
+clock-pin slew limit on 76 pins (86.7 ps at TT against 60), and the port
+skew limit on one register (70.1 ps against 50). The cell count at
+synthesis is over the ceiling (152,540 against 150,000). The clock tree
+misses its insertion and skew targets.
 
 ![Routed block, cells coloured by unit](doc/layout_routed.png)
 
-![Static drop on VDD, blue low to red high (13.2 mV worst)](doc/ir_vdd.png)
+![Static drop on VDD, blue low to red high (8.4 mV worst, second layout)](doc/ir_vdd.png)
 
 ![Global-route guide density, blue low to red high](doc/congestion.png)
 
 ## Targets and results
 
-Layout figures come from the flow at commit ef83f6d (RTL unchanged since
-64eb97d), run on an earlier machine of this kind; its stages through routing
-equal those of the commit that records them, which adds the ECO stage; the sign-off
-figures are from `signoff run signoff/pinnacle_ldpc.toml --record` on that
-routed and filled layout, before the ECO. Timing is at SS 0.63 V 100 C
-(setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold
-uncertainty. The SRAM timing views are typical only, so every SRAM figure is
-an estimate.
+The second layout comes from the flow at commit e6d1911 (RTL unchanged since
+64eb97d) through routing, with the setup ECO of `flow/eco.tcl`; its sign-off
+column is `signoff run signoff/pinnacle_ldpc.toml --record` on that layout
+(runs/signoff.csv), and its timing rows were also read by a run with
+`--only slack,clocks,electrical` on the ECO database before fill. The first
+layout's column is the full run of runs/first_layout.rst, from the flow at
+commit ef83f6d on an earlier machine of this kind. Timing is at SS 0.63 V
+100 C (setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps
+hold uncertainty. The SRAM timing views are typical only, so every SRAM
+figure is an estimate.
 
-| Item | Target | Measured |
-|---|---|---|
-| throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`, FIGURE throughput_mbps) |
-| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items (full run) |
-| coverage, lines and branches | 90% | pass (full run, and in CI) |
-| mutants | 26 of 30, 14 of 20 control | pass (full run, and in CI) |
-| equivalence, final netlist against synthesis | proved | pass, 6 of 6 items (full run) |
-| RTL proof of the final netlist | proved | pass, 6 of 6 items (full run) |
-| structure and crossings | pass | pass, 7 of 7 items each (full run) |
-| cells | sign-off ceiling 150,000 logic cells | 152,540 (open, signoff/pending) |
-| placement, grid, macros | pass | pass (full run) |
-| detailed route | clean | 0 violations after 8 passes, 1,228,282 um, 1,962,791 vias, 3 h 5 min, 32.9 GB peak (11_route) |
-| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 items (full run; DRC on 120 of 600 windows, as signoff samples a die this size) |
-| power on the workload | - | pass, 4 of 4 items (full run) |
-| static IR drop | <= 2% per rail | VDD 13.2 mV (1.89%), VSS 5.5 mV (0.78%), pass (full run) |
-| setup, func SS | WNS >= 0 | -20.3 ps, 4 endpoints (full run); +23.7 ps after the Vt-swap ECO (`flow/report.tcl` on 11_eco, not signed off) |
-| hold, func | >= 0 at SS, TT, FF | -2.9 ps at FF, 4 endpoints (full run); unchanged by the ECO |
-| hold, shift | >= 0 at SS, TT, FF | -40.2 ps at SS on rst_n into the reset synchronizer (full run) |
-| slew and capacitance | Liberty's and the SDC's limits | 66 pins over 320 ps at SS (worst 399.8 ps), one pin 0.7 fF over (open) |
-| parasitics, corners | pass | pass (full run) |
-| clock insertion at SS, clk | <= 350 ps | 431.4 ps on the routed layout (open, `scripts/block_figures.tcl`, extracted wires) |
-| clock skew at SS, clk, all sinks | <= 80 ps | 151.1 ps (open) |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 139.3 ps, 24.4 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 20.5% SLVT, 59.2% RVT, 20.3% LVT of 181,440 cells, before the ECO's 25 cells to SLVT |
-| TT standard-cell leakage | before and after recovery | 456.8 uW on the routed layout (`scripts/leakage.tcl`); no recovery has been run |
-| outline | 3:2 at 48% starting utilization | die 298.94 x 198.72 um (59,406 um2), core 294.6 x 194.4 um, 48.00% |
-| utilization, routed | - | 54.2% (cells and macros over the core, fill excluded) |
-| scan | 16 chains, 15 balanced on clk, one on hclk | 15 x 1,800-1,801 flops on clk, 143 on hclk; every chain shifts through on the routed layout (`scripts/netlist_sim/netlist_sim.sh scan`) |
-| four-state reset | no control output unknown after reset | pass on the routed layout (`netlist_sim.sh reset`, Icarus) |
+| Item | Target | First layout | Second layout |
+|---|---|---|---|
+| throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`) | same RTL |
+| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | pass, 16 of 16 items |
+| coverage, lines and branches | 90% | pass | pass |
+| mutants | 26 of 30, 14 of 20 control | pass | pass |
+| equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
+| RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
+| gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
+| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
+| cells at synthesis | ceiling 150,000 logic cells | 152,540 (open) | 152,540 (open) |
+| cells, routed | - | 181,440 | 177,651 |
+| hold buffers | - | 11,655 | about 7,050 |
+| placement, grid, macros | pass | pass | pass |
+| detailed route | clean | 0 after 8 passes, 1,228,282 um, 3 h 5 min | 0 after 8 passes, 1,240,881 um, 1,946,664 vias, 1 h 29 min, 33.3 GB peak |
+| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | pass, 3 of 3 and 7 of 7 (DRC on the windows signoff samples) |
+| power on the workload | - | pass, 4 of 4 | pass, 4 of 4 |
+| static IR drop | <= 2% per rail | VDD 1.89%, VSS 0.78% | VDD 8.4 mV (1.20%), VSS 5.5 mV (0.78%) |
+| setup, worst over modes and corners | WNS >= 0 | -20.3 ps (func SS) | +12.6 ps |
+| hold | >= 0 at SS, TT, FF | -2.9 ps func FF; -40.2 ps shift SS (rst_n) | -15.3 ps func FF (scan_in[3], 5 endpoints); -18.2 ps shift FF (rst_n, 6 endpoints) |
+| slew and capacitance | Liberty's and the SDC's limits | 66 pins over 320 ps (worst 399.8 ps); 1 pin 0.7 fF over | 3 pins over 320 ps (worst 333.0 ps) |
+| clock-pin slew at TT | <= 60 ps | 819 of 27,161 pins over (228.2 ps) | 76 of 27,161 pins over (86.7 ps) |
+| port registers near the mean clock arrival | within 50 ps | pass | one register 70.1 ps off at SS |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 431.4 ps | 420.9 ps |
+| clock skew at SS, clk, all sinks | <= 80 ps | 151.1 ps | 144.6 ps |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 139.3 ps, 24.4 ps | 138.6 ps, 23.3 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 20.5% SLVT, 59.2% RVT | 21.0% SLVT, 57.9% RVT, 21.1% LVT |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | before and after recovery | 456.8 uW; no recovery run | 461.3 uW; no recovery run |
+| outline | 3:2 at 48% starting utilization | die 298.94 x 198.72 um (59,406 um2), core 294.6 x 194.4 um | same |
+| utilization, routed | - | 54.2% | 53.8% |
+| scan | 16 chains, 15 balanced on clk, one on hclk | every chain shifts through (`scripts/netlist_sim/netlist_sim.sh scan`) | pass, 16 chains, 27,149 flops, 54,298 bits |
+| four-state reset | no control output unknown after reset | pass (`netlist_sim.sh reset`) | pass |
 
-The full run ended SIGNOFF FAIL: 24 checks passed (gatesim 24 of 24, routing,
-sdc, constrained, exceptions and goals among them), and slack, electrical and
-clocks failed (clock slew at TT 228.2 ps against 60 ps on 819 of 27,161 clock
-pins), with size open. Its figures are in runs/signoff.csv. Every miss is in
+Both full runs ended SIGNOFF FAIL, the second on slack, clocks and
+electrical, with size open (runs/signoff.csv). Every miss is in
 signoff/pending.
 
 ## Required tools
@@ -133,10 +139,18 @@ clock insertion, skew, Vt mix and utilization figures
 (`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
 the Vt swap (`scripts/leakage.tcl`).
 
-On this machine the detailed route takes about 3 hours and 33 GB with 12
-threads (`ROUTE_THREADS`), and the full sign-off run over 2 hours. After the
-route, `flow/eco.tcl` swaps the logic of failing setup paths to SLVT on the
-extracted wires, and fill and GDS follow from its database.
+On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
+with 12 threads (`ROUTE_THREADS`), and the full sign-off run about
+over an hour and a half, most of it in the routing check. After the route, `flow/eco.tcl` swaps the logic of failing
+setup paths to SLVT on the extracted wires, and fill and GDS follow from its
+database. `HOLD_ECO=1` adds `flow/eco_hold.tcl`, which buffers the input-port
+paths that miss hold at FF and routes their nets again; it is off by
+default, since it has not yet given a routed layout.
+
+Hold is repaired one mode and one corner a session (`flow/repair_hold.tcl`,
+`flow/grt_hold.tcl`), as sign-off times it: with SS and FF in one session
+the port budgets refer to a register that suits both corners, and the
+inputs' hold at FF is misread (runs/second_pass.rst).
 
 ## What is closed and what is open
 
@@ -146,40 +160,39 @@ Closed:
 - reference model with error rates at 21.0, 21.25 and 21.5 dB (runs/model_error_rate.rst)
 - full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
   and mutants pass and run in CI
-- floorplan, power grid, scan chains, placement, clock tree, repair at SS and
-  FF, global routing without overflow, detailed routing to zero violations,
-  fill and GDS
-- on the final netlist: equivalence with synthesis, the RTL proof, structure
-  and crossings; DRC, LVS, grid, placement, macros, power and IR drop pass on
-  the routed layout; every chain shifts through and no control output is
-  unknown after reset
+- two passes to GDS: floorplan, power grid, scan chains, placement, clock
+  tree, repair at SS and FF, global routing without overflow, detailed
+  routing to zero violations, fill and GDS
+- on the second layout: setup in both modes at every corner; equivalence
+  with synthesis, the RTL proof, gate-level simulation, structure and
+  crossings; DRC, LVS, grid, placement, macros, power and IR drop; every
+  chain shifts through and no control output is unknown after reset
 
 Open:
 
-- setup (-20.3 ps), functional hold (-2.9 ps at FF) and shift hold on rst_n
-  (-40.2 ps) in the full run, and 66 slew misses. The Vt-swap ECO
-  (`flow/eco.tcl`) fixes setup in our own timing but has no sign-off run. An
-  ECO with hold buffers could not be routed: the router covered the whole die
-  again and ran out of memory. The rst_n path needs hold repair in the shift
-  view before routing, and the slew misses need margin at repair.
-- clock slew: 819 clock pins over 60 ps at TT (worst 228.2 ps), on the long
-  lane leaves of the builder's tree.
-- the ECO's database replaced 12_final.odb while the full run was going, so
-  its later checks may have read the ECO'd database; the GDS was not streamed
-  again after the ECO.
-- clock tree: 431.4 ps of insertion and 151.1 ps of skew on clk against 350 and
-  80 ps (runs/clock_tree.rst, runs/clock_tree_own.rst). Eight tries at our own
-  tree did not beat the builder's on both figures; the next needs a gate
-  distribution of its own and lane branches without outlying registers.
+- hold on input-port paths of the second layout: scan_in[3] (-15.3 ps at
+  FF, also -10.4 at SS and -11.4 at TT), rst_n in shift mode (-18.2 ps at
+  FF) and four sym bits (-3.7 to -0.6 ps at FF). Register-to-register hold
+  is met. Our own FF timing reads these paths about 8 ps better than
+  sign-off. `flow/eco_hold.tcl` buffers them, but its route reached 31 GB
+  in the first pass beside the sign-off run and was stopped; it needs the
+  machine to itself.
+- slew: 3 pins at up to 333.0 ps against 320 ps at SS, in the back shifter.
+- clock-pin slew: 76 of 27,161 pins over 60 ps at TT (86.7 ps), down from
+  819 (228.2 ps) by the leaf splitting of `flow/clock_slew.tcl`; one port
+  register 70.1 ps from the mean arrival against 50 ps.
+- clock tree: 420.9 ps of insertion and 144.6 ps of skew on clk against 350
+  and 80 ps (runs/clock_tree.rst, runs/clock_tree_own.rst). Eight tries at
+  our own tree did not beat the builder's on both figures.
+- cells: 152,540 logic cells against the ceiling of 150,000. Clock gates
+  inferred in synthesis give 120,834 (runs/clock_gating_synthesis.rst); a
+  trial through the clock tree gave 532.2 ps of insertion and
+  201.5 ps of skew and 6,810 hold buffers, so the change needs tree work
+  before it goes in.
 - the Vt swap for leakage is off (`VT_SWAP=0`): its in-session slacks did not
-  return after cells were swapped and swapped back.
-- scan chains by clock branch cut the hold buffers through global routing from
-  11,655 to 3,766 (runs/scan_order.rst, a scratch copy of the stitching).
-  The flow keeps chains by location so that it rebuilds the routed layout;
-  the change goes into the next full pass.
-- cells: 152,540 logic cells against the ceiling of 150,000 (listed in
-  signoff/pending). The lanes' storage dominates; a clock gate for each Q
-  entry row would remove about 8,000 hold gates.
+  return after cells were swapped and swapped back. In one OpenROAD session
+  the timer also did not follow the clock-slew repair's changes; each round
+  runs in a fresh session.
 - the SRAMs are clocked after, not ahead of, their write-data registers, so
   their 50 ps of hold is met by hold buffers rather than by early clocking.
 - mutant survivors: a high bit of one of the demapper's odd multiples of y x n
@@ -195,3 +208,11 @@ Open:
 - the two 256-deep SRAM wrappers repeat each other.
 - `flow/cts_tree.tcl` repeats the macro hookup of `flow/cts.tcl` (about 30
   lines), since it is kept as an alternative to it.
+- the stage scripts repeat their preambles (libraries, constraints,
+  parasitic estimates), the legalisation lines, and route.tcl's gcell-grid
+  reset (in eco_hold.tcl); `duplicates --change --base ef83f6d` lists ten
+  such pairs. Moving them into flow/common.tcl changes the input of every
+  stage, so it waits for a pass that reruns them anyway.
+- the checks on the second layout's netlist before routing (equiv, rtl,
+  structure, crossings, gatesim on `10_grt`) and the full sign-off run on
+  the final layout were separate runs; the full run is the one recorded.
