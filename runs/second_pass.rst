@@ -156,3 +156,52 @@ shift   FF      +1,657.3    -10.1
 The two misses at FF are input-port paths: scan_in[3] into lane 9
 (behind a hold buffer and the port's buffer) and, in shift mode, rst_n into
 the reset synchronizer (behind two hold buffers and the port's buffer).
+
+Sign-off run
+============
+
+``signoff run signoff/pinnacle_ldpc.toml --record`` on the final layout
+(fill, final database and GDS from the ECO database), in both modes at SS,
+TT and FF. A run with ``--only slack,clocks,electrical`` on the ECO
+database before fill read the same timing figures. The misses::
+
+  fail hold/func/FF: -0.015338 ns, scan_in[3] to
+       u_decoder/g_lane[9].u_lane/q_write[2]$_DFF_P_/SI; 5 of 55204 endpoints miss
+  fail hold/func/SS: -0.010394 ns, same path, 1 endpoint (TT -0.01137 ns)
+  fail hold/shift/FF: -0.01821 ns, rst_n to u_reset_sync/u_sync/meta$_DFF_P_/D;
+       6 of 55205 endpoints miss
+  fail slew/func/SS: 3 pins over; worst u_decoder/u_back_shifter/_08369_/B
+       0.333 ns (at most 0.32)
+  fail slew/func/TT (clocks): 86.703 ps (at most 60),
+       u_decoder/g_lane[0].u_lane/q_write[6]$_DFF_P_/CLK; 76 of 27161 pins over
+  fail port_skew/func/SS/clk: 0.070094 ns (at most 0.05),
+       u_decoder/g_lane[28].u_lane/post_out[5]$_DFF_P_/CLK at 0.3924, mean 0.3223
+
+Every setup item passes (worst +12.6 ps). Every hold miss starts at an
+input port: at FF the others are sym_q[5], sym_i[6], sym_q[2] and sym_q[6]
+into the input buffer's write data (-3.7 to -0.6 ps). Sign-off reads these
+paths about 8 ps worse than our own FF timing on the flow's extraction
+(scan_in[3] -15.3 against -7.2 ps, rst_n -18.2 against -10.1 ps).
+
+Hold ECO on the routed database
+===============================
+
+``flow/eco_hold.tcl`` reads the setup ECO's database at FF alone in shift
+mode (which times every one of these inputs for hold), and puts BUFx2 RVT
+buffers ahead of each endpoint of an input-port path under 12 ps, one for
+each 11 ps short: 18 buffers on 15 endpoints (3 on rst_n, 2 on scan_in[3]),
+with the session's hold at +1.3 ps before the new wires are extracted. The
+other cells are locked while the buffers are legalised (6.0 um of
+displacement in all), and the 33 nets on either side of them lose their
+wires. Their global routes and the detailed route followed. The detailed
+router started over the whole die, as in the first layout's attempt, and
+reached 31 GB in its first pass beside the sign-off run (12 GB), with
+1 GB of the machine left; it was stopped. The stage is in the flow as
+``HOLD_ECO=1``, off by default, until it has routed on a machine of its
+own.
+
+A Vt swap instead, which keeps every wire, took the port paths' SLVT and
+LVT buffers to RVT in a scratch copy: rst_n went from -10.1 to +0.4 ps and
+scan_in[3] from -7.2 to -3.7 ps in our own FF timing. That is short of
+sign-off's 8 ps, so the swap alone does not close these paths, and it is
+not in the flow.

@@ -140,7 +140,7 @@ clock insertion, skew, Vt mix and utilization figures
 the Vt swap (`scripts/leakage.tcl`).
 
 On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
-with 12 threads (`ROUTE_THREADS`), and the full sign-off run about
+with 12 threads (`ROUTE_THREADS`), and the full sign-off run
 over an hour and a half, most of it in the routing check. After the route, `flow/eco.tcl` swaps the logic of failing
 setup paths to SLVT on the extracted wires, and fill and GDS follow from its
 database. `HOLD_ECO=1` adds `flow/eco_hold.tcl`, which buffers the input-port
