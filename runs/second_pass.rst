@@ -177,6 +177,12 @@ database before fill read the same timing figures. The misses::
   fail port_skew/func/SS/clk: 0.070094 ns (at most 0.05),
        u_decoder/g_lane[28].u_lane/post_out[5]$_DFF_P_/CLK at 0.3924, mean 0.3223
 
+The run ended SIGNOFF OPEN after 1 hour 38 minutes: 24 checks passed
+(routing, DRC, LVS, IR drop at VDD 8.4 mV and VSS 5.5 mV, power at 97.9 mW,
+equiv, rtl, gatesim, placement, grid, macros, sdc, constrained, exceptions,
+corners and parasitics among them), and size, slack, clocks and electrical
+are open, listed with their figures in signoff/pending.
+
 Every setup item passes (worst +12.6 ps). Every hold miss starts at an
 input port: at FF the others are sym_q[5], sym_i[6], sym_q[2] and sym_q[6]
 into the input buffer's write data (-3.7 to -0.6 ps). Sign-off reads these

@@ -61,7 +61,7 @@ figure is an estimate.
 | placement, grid, macros | pass | pass | pass |
 | detailed route | clean | 0 after 8 passes, 1,228,282 um, 3 h 5 min | 0 after 8 passes, 1,240,881 um, 1,946,664 vias, 1 h 29 min, 33.3 GB peak |
 | DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | pass, 3 of 3 and 7 of 7 (DRC on the windows signoff samples) |
-| power on the workload | - | pass, 4 of 4 | pass, 4 of 4 |
+| power on the workload | - | pass, 4 of 4 (97.2 mW) | pass, 4 of 4 (97.9 mW) |
 | static IR drop | <= 2% per rail | VDD 1.89%, VSS 0.78% | VDD 8.4 mV (1.20%), VSS 5.5 mV (0.78%) |
 | setup, worst over modes and corners | WNS >= 0 | -20.3 ps (func SS) | +12.6 ps |
 | hold | >= 0 at SS, TT, FF | -2.9 ps func FF; -40.2 ps shift SS (rst_n) | -15.3 ps func FF (scan_in[3], 5 endpoints); -18.2 ps shift FF (rst_n, 6 endpoints) |
@@ -78,9 +78,12 @@ figure is an estimate.
 | scan | 16 chains, 15 balanced on clk, one on hclk | every chain shifts through (`scripts/netlist_sim/netlist_sim.sh scan`) | pass, 16 chains, 27,149 flops, 54,298 bits |
 | four-state reset | no control output unknown after reset | pass (`netlist_sim.sh reset`) | pass |
 
-Both full runs ended SIGNOFF FAIL, the second on slack, clocks and
-electrical, with size open (runs/signoff.csv). Every miss is in
-signoff/pending.
+The first full run ended SIGNOFF FAIL. The second ended SIGNOFF OPEN: 24
+checks passed, and size, slack, clocks and electrical are open, each with
+its figure in signoff/pending; frozen, antenna, rebuilt, levels and faults
+do not apply, and record was not judged since the run wrote the record
+(runs/signoff.csv: 97.9 mW on the workload, setup +12.6 ps, hold -18.2 ps,
+1,240,880 um of wire). The block is not signed off.
 
 ## Required tools
 
@@ -140,8 +143,8 @@ clock insertion, skew, Vt mix and utilization figures
 the Vt swap (`scripts/leakage.tcl`).
 
 On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
-with 12 threads (`ROUTE_THREADS`), and the full sign-off run
-over an hour and a half, most of it in the routing check. After the route, `flow/eco.tcl` swaps the logic of failing
+with 12 threads (`ROUTE_THREADS`), and the full sign-off run 1 hour 38
+minutes, most of it in the routing check. After the route, `flow/eco.tcl` swaps the logic of failing
 setup paths to SLVT on the extracted wires, and fill and GDS follow from its
 database. `HOLD_ECO=1` adds `flow/eco_hold.tcl`, which buffers the input-port
 paths that miss hold at FF and routes their nets again; it is off by
