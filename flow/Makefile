@@ -138,8 +138,8 @@ $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 eco: $(BUILD)/11_eco.odb
 # HOLD_ECO=1 adds delay buffers on the input-port paths that sign-off finds
 # short at FF and routes their nets again (flow/eco_hold.tcl). It is off by
-# default: its first run, beside a sign-off run, reached 31 GB in the
-# router's first pass and was stopped, so it has not yet given a layout.
+# default: its router stopped at 149 violations between clock nets and the
+# rails, which the first route did not have (runs/second_pass.rst).
 HOLD_ECO ?= 0
 $(BUILD)/hold_eco.txt: FORCE
 	@mkdir -p $(BUILD)
@@ -149,7 +149,7 @@ $(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/e
 $(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
 	@$(call run,11_eco,$(OPENROAD) $(ROOT)/flow/eco.tcl)
 ifeq ($(HOLD_ECO),1)
-	@$(call run,11_eco_hold,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/eco_hold.tcl)
+	@$(call run,11_eco_hold,env ECO_LOG=$(LOGS)/11_eco_hold.log openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/eco_hold.tcl)
 else
 	cp $(BUILD)/11_eco_setup.odb $@
 endif

@@ -121,7 +121,54 @@ set step 1140
 $grid resetGrid
 $grid addGridPatternX 0 [expr {[$die xMax] / $step + 1}] $step
 $grid addGridPatternY 0 [expr {[$die yMax] / $step + 1}] $step
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched: the first try stopped so on the SE pins of two scan
+# flops far from every new buffer. Those nets lose their wires too and the
+# route runs again. The pins are read from this stage's log (ECO_LOG).
+proc pins_without_access {} {
+  set pins {}
+  if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
+    return $pins
+  }
+  set log [open $::env(ECO_LOG)]
+  foreach line [split [read $log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $log
+  return [lsort -unique $pins]
+}
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pins [pins_without_access]
+  set fresh {}
+  foreach pin $pins {
+    if {$pin ni $cleared} {
+      lappend fresh $pin
+    }
+  }
+  if {$attempt >= 4 || ![llength $fresh]} {
+    error "hold ECO: detailed route failed ($message), pins without access: $pins"
+  }
+  foreach pin $fresh {
+    lappend cleared $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "hold ECO: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "hold ECO: attempt $attempt stopped at $pin; [$net getName] loses its wires"
+  }
+}
 if {![design_is_routed]} {
   error "hold ECO: unrouted nets remain"
 }

@@ -202,9 +202,21 @@ displacement in all), and the 33 nets on either side of them lose their
 wires. Their global routes and the detailed route followed. The detailed
 router started over the whole die, as in the first layout's attempt, and
 reached 31 GB in its first pass beside the sign-off run (12 GB), with
-1 GB of the machine left; it was stopped. The stage is in the flow as
-``HOLD_ECO=1``, off by default, until it has routed on a machine of its
-own.
+1 GB of the machine left; it was stopped. Run again with the machine to
+itself (``make -f flow/Makefile gds HOLD_ECO=1``, 12 threads), the router
+stopped ten minutes in on a pin without an access point (DRT-1231) on
+nets that had not been touched: the SE pins of two scan flops far from
+every new buffer (lane 6 ring[24], posterior write data lo[220]). The stage
+now reads such pins from its own log, takes the wires off their nets too,
+and routes again. The second attempt ran all 64 passes in 25 minutes
+(35.6 GB peak) and stopped at 149 violations from the fourth pass on (488,
+410, 408, then 149 for every later pass): 141 metal spacing, 4 shorts and
+4 end-of-line rules, 131 of them on M2, and 139 of them between clock nets
+(the lanes' gated clocks and hclk's root, which carry the tree's
+non-default rule) and the supply rails. The first route ended with none
+of these, so the ECO session does not see the routed clock nets as the
+first route did; the cause was not found. The stage stays in the flow as
+``HOLD_ECO=1``, off by default, and the hold misses stand.
 
 A Vt swap instead, which keeps every wire, took the port paths' SLVT and
 LVT buffers to RVT in a scratch copy: rst_n went from -10.1 to +0.4 ps and

@@ -148,7 +148,7 @@ minutes, most of it in the routing check. After the route, `flow/eco.tcl` swaps 
 setup paths to SLVT on the extracted wires, and fill and GDS follow from its
 database. `HOLD_ECO=1` adds `flow/eco_hold.tcl`, which buffers the input-port
 paths that miss hold at FF and routes their nets again; it is off by
-default, since it has not yet given a routed layout.
+default, since its route has not yet ended clean.
 
 Hold is repaired one mode and one corner a session (`flow/repair_hold.tcl`,
 `flow/grt_hold.tcl`), as sign-off times it: with SS and FF in one session
@@ -177,9 +177,10 @@ Open:
   FF, also -10.4 at SS and -11.4 at TT), rst_n in shift mode (-18.2 ps at
   FF) and four sym bits (-3.7 to -0.6 ps at FF). Register-to-register hold
   is met. Our own FF timing reads these paths about 8 ps better than
-  sign-off. `flow/eco_hold.tcl` buffers them, but its route reached 31 GB
-  in the first pass beside the sign-off run and was stopped; it needs the
-  machine to itself.
+  sign-off. `flow/eco_hold.tcl` buffers them (18 buffers), but its
+  incremental route stopped at 149 violations, 139 of them between clock
+  nets and the rails, which the first route did not have; the cause was not
+  found (runs/second_pass.rst).
 - slew: 3 pins at up to 333.0 ps against 320 ps at SS, in the back shifter.
 - clock-pin slew: 76 of 27,161 pins over 60 ps at TT (86.7 ps), down from
   819 (228.2 ps) by the leaf splitting of `flow/clock_slew.tcl`; one port
