@@ -19,8 +19,9 @@ and each layout through a full sign-off run in both modes at SS, TT and FF.
 The second layout (runs/second_pass.rst) meets setup in every mode and
 corner (+12.6 ps), routes clean, and passes DRC, LVS, IR drop, equivalence
 and gate-level simulation. It misses hold on a few input-port paths
-(scan_in[3] by 15.3 ps, rst_n by 18.2 ps in shift mode, four sym bits by
-up to 3.7 ps, all at FF), the slew limit on 3 pins by up to 13 ps, the
+(scan_in[3] by 15.3 ps at FF and about 11 ps at SS and TT, rst_n by
+18.2 ps in shift mode at FF, four sym bits by up to 3.7 ps at FF), the
+slew limit on 3 pins by up to 13 ps, the
 clock-pin slew limit on 76 pins (86.7 ps at TT against 60), and the port
 skew limit on one register (70.1 ps against 50). The cell count at
 synthesis is over the ceiling (152,540 against 150,000). The clock tree
