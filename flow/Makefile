@@ -86,11 +86,9 @@ $(BUILD)/7_place.odb: $(BUILD)/detail.inputs
 
 # Clock tree
 cts: $(BUILD)/8_cts.odb
-# CTS_SCRIPT=cts_tree.tcl builds the tree with the least skew so far, and more insertion
-CTS_SCRIPT ?= cts.tcl
-$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/$(CTS_SCRIPT) $(ROOT)/flow/clock_slew.tcl $(SDC) $(COMMON)
+$(BUILD)/cts.inputs: $(BUILD)/7_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_slew.tcl $(SDC) $(COMMON)
 $(BUILD)/8_cts.odb: $(BUILD)/cts.inputs
-	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/$(CTS_SCRIPT))
+	@$(call run,8_cts,$(OPENROAD) $(ROOT)/flow/cts.tcl)
 	@$(call run,8_clock_slew_1,env SLEW_IN=8_tree SLEW_OUT=8_slew_1 $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
 	@$(call run,8_clock_slew_2,env SLEW_IN=8_slew_1 SLEW_OUT=8_slew_2 $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
 	@$(call run,8_clock_slew_3,env SLEW_IN=8_slew_2 SLEW_OUT=8_cts $(OPENROAD) $(ROOT)/flow/clock_slew.tcl)
@@ -101,20 +99,19 @@ grt: $(BUILD)/10_grt.odb
 route: $(BUILD)/11_route.odb
 final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
-CORNERS_TCL := $(ROOT)/flow/corners.tcl
-$(BUILD)/repair.inputs: $(BUILD)/8_cts.odb $(ROOT)/flow/repair.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/repair.inputs: $(BUILD)/8_cts.odb $(ROOT)/flow/repair.tcl $(SDC) $(COMMON)
 $(BUILD)/9_repair.odb: $(BUILD)/repair.inputs
 	@$(call run,9_repair,$(OPENROAD) $(ROOT)/flow/repair.tcl)
 
 # Hold at one corner and in one mode a session, as sign-off times it
-$(BUILD)/hold.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/repair_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/hold.inputs: $(BUILD)/9_repair.odb $(ROOT)/flow/repair_hold.tcl $(SDC) $(COMMON)
 $(BUILD)/9_hold.odb: $(BUILD)/hold.inputs
 	@$(call run,9_hold_func_FF,env MODE=func CORNER=FF HOLD_IN=9_repair HOLD_OUT=9_hold_1 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
 	@$(call run,9_hold_func_SS,env MODE=func CORNER=SS HOLD_IN=9_hold_1 HOLD_OUT=9_hold_2 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
 	@$(call run,9_hold_shift_FF,env MODE=shift CORNER=FF HOLD_IN=9_hold_2 HOLD_OUT=9_hold_3 $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
 	@$(call run,9_hold_shift_SS,env MODE=shift CORNER=SS HOLD_IN=9_hold_3 HOLD_OUT=9_hold $(OPENROAD) $(ROOT)/flow/repair_hold.tcl)
 
-$(BUILD)/grt.inputs: $(BUILD)/9_hold.odb $(ROOT)/flow/grt.tcl $(ROOT)/flow/grt_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
+$(BUILD)/grt.inputs: $(BUILD)/9_hold.odb $(ROOT)/flow/grt.tcl $(ROOT)/flow/grt_hold.tcl $(SDC) $(COMMON)
 $(BUILD)/10_grt.odb: $(BUILD)/grt.inputs
 	@$(call run,10_grt,$(OPENROAD) $(ROOT)/flow/grt.tcl)
 	@$(call run,10_grt_hold,$(OPENROAD) $(ROOT)/flow/grt_hold.tcl)
@@ -130,50 +127,21 @@ $(BUILD)/route_iterations.txt: FORCE
 $(BUILD)/11_route.odb: $(BUILD)/route.inputs
 	@$(call run,11_route,openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/route.tcl)
 
-# Timing ECO on the extracted wires of the route, then leakage recovery by Vt swap
+# Timing ECO on the extracted wires of the route
 $(BUILD)/extract.inputs: $(BUILD)/11_route.odb $(ROOT)/flow/extract.tcl $(COMMON)
 $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 	@$(call run,11_extract,env STAGE=11_route $(OPENROAD) $(ROOT)/flow/extract.tcl)
 
 eco: $(BUILD)/11_eco.odb
-# HOLD_ECO=1 adds delay buffers on the input-port paths that sign-off finds
-# short at FF and routes their nets again (flow/eco_hold.tcl). It is off by
-# default: its router stopped at 149 violations between clock nets and the
-# rails, which the first route did not have (runs/second_pass.rst).
-HOLD_ECO ?= 0
-$(BUILD)/hold_eco.txt: FORCE
-	@mkdir -p $(BUILD)
-	@echo $(HOLD_ECO) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_hold.tcl $(CORNERS_TCL) $(SDC) $(COMMON) $(BUILD)/hold_eco.txt
+$(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.tcl $(SDC) $(COMMON)
 $(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
 	@$(call run,11_eco,$(OPENROAD) $(ROOT)/flow/eco.tcl)
-ifeq ($(HOLD_ECO),1)
-	@$(call run,11_eco_hold,env ECO_LOG=$(LOGS)/11_eco_hold.log openroad -threads $(ROUTE_THREADS) -no_splash -exit $(ROOT)/flow/eco_hold.tcl)
-else
-	cp $(BUILD)/11_eco_setup.odb $@
-endif
 
 $(BUILD)/eco_extract.inputs: $(BUILD)/11_eco.odb $(ROOT)/flow/extract.tcl $(COMMON)
 $(BUILD)/11_eco.spef: $(BUILD)/eco_extract.inputs
 	@$(call run,11_eco_extract,env STAGE=11_eco $(OPENROAD) $(ROOT)/flow/extract.tcl)
 
-# The Vt swap is off by default. On the globally routed design, 63,457 cells
-# swapped to RVT and back in one session left hold at -51.6 ps where it had
-# been +8.4 ps, so the session's slacks can't judge a round: each round needs
-# timing in a fresh session first. VT_SWAP=0 passes the routed database on.
-VT_SWAP ?= 0
-ifeq ($(VT_SWAP),1)
-$(BUILD)/vt.inputs: $(BUILD)/11_eco.odb $(BUILD)/11_eco.spef $(ROOT)/flow/vt_swap.tcl $(CORNERS_TCL) $(SDC) $(COMMON)
-$(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
-	@$(call run,11_vt,$(OPENROAD) $(ROOT)/flow/vt_swap.tcl)
-else
-$(BUILD)/vt.inputs: $(BUILD)/11_eco.odb
-$(BUILD)/11_vt.odb: $(BUILD)/vt.inputs
-	cp $(BUILD)/11_eco.odb $@
-endif
-
-$(BUILD)/final.inputs: $(BUILD)/11_vt.odb $(ROOT)/flow/final.tcl $(COMMON)
+$(BUILD)/final.inputs: $(BUILD)/11_eco.odb $(ROOT)/flow/final.tcl $(COMMON)
 $(BUILD)/12_final.odb: $(BUILD)/final.inputs
 	@$(call run,12_final,$(OPENROAD) $(ROOT)/flow/final.tcl)
 

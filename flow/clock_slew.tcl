@@ -5,7 +5,6 @@
 # pins over), so each session runs one round, from the stage SLEW_IN to the
 # stage SLEW_OUT, and the flow runs three of them.
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_stage $::env(SLEW_IN)
 read_timing_libraries

@@ -3,6 +3,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(FLOW_BUILD)
 set project_dir $::env(PROJECT_ROOT)
+source $project_dir/flow/settings.tcl
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram_256x128}
 set vt_tags {L R SL}
 
@@ -106,4 +107,64 @@ proc read_constraints {mode} {
   if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $messages]} {
     error "$file gave warnings"
   }
+}
+
+# Liberty for several corners in one session, for the stages after the
+# clock tree: each corner gets its own set. The macros have a typical view
+# only, which serves at every corner under the SDC's derate.
+proc read_corner_libraries {corners} {
+  global platform_dir macro_masters
+  suppress_message STA 1212
+  set lib_dir $platform_dir/lib/NLDM
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      }
+      lappend files [clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    }
+    foreach master $macro_masters {
+      lappend files $lib_dir/$master.lib
+    }
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Worst slacks over the corners, in ps
+proc slacks {label} {
+  puts [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# A stage's database with its libraries, constraints and wire estimates.
+# Options: -corners (one or more of SS, TT, FF), -mode (func or shift),
+# -tree (propagated clocks and budgets from the built tree) and -free (in
+# functional mode, scan_en and test_mode leave case analysis, so that their
+# nets and the shift paths are repaired like any other).
+proc open_stage {stage args} {
+  global signal_layers clock_layers
+  set options [dict merge {-corners SS -mode func -tree 1 -free 1} $args]
+  read_stage $stage
+  set corners [dict get $options -corners]
+  if {[llength $corners] > 1} {
+    read_corner_libraries $corners
+  } else {
+    read_timing_libraries $corners
+  }
+  if {[dict get $options -tree]} {
+    set ::clock_tree_built 1
+  }
+  set mode [dict get $options -mode]
+  read_constraints $mode
+  if {$mode eq "func" && [dict get $options -free]} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_parasitic_estimates
+  set_barred_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }

@@ -8,14 +8,8 @@
 # net directly, a macro's 25 fF pin and the wire to it slowed the neighbouring
 # leaves by up to 100 ps.
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 7_place
-read_timing_libraries
-read_constraints func
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage 7_place -tree 0 -free 0
 
 set block [ord::get_db_block]
 

@@ -1,13 +1,7 @@
 # Scan chains by placement, repair and detailed placement, ideal clocks
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 6_place_global
-read_timing_libraries
-read_constraints func
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage 6_place_global -tree 0 -free 0
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # Test ports

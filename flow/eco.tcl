@@ -1,19 +1,10 @@
 # Timing ECO on the routed design, timed on its extracted wires, by Vt swap
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
-source $::env(PROJECT_ROOT)/flow/corners.tcl
 
-read_stage 11_route
-read_corner_libraries {SS FF}
-set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports {scan_en test_mode}]
+open_stage 11_route -corners {SS FF}
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/11_route.spef
 }
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 slacks "routed"
 
 set block [ord::get_db_block]
@@ -52,4 +43,4 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swaps == 0} break
 }
 
-write_stage 11_eco_setup
+write_stage 11_eco

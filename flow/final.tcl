@@ -1,7 +1,7 @@
 # The final database and DEF that the GDS and sign-off read
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
-read_stage 11_vt
+read_stage 11_eco
 
 # Fill after routing, plain filler only. Its only metal is the M1 rails, so
 # it cannot break spacing to the wires, whereas decap has M1 shapes inside.

@@ -1,6 +1,5 @@
 # Floorplan: outline, macros, halos and pins
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_physical_libraries
 read_timing_libraries

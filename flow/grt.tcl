@@ -1,17 +1,8 @@
 # Global routing on M2 to M7 (M1 is the cells' own layer), with repair on the
 # global routes' parasitics
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 9_hold
-source $::env(PROJECT_ROOT)/flow/corners.tcl
-read_corner_libraries {SS FF}
-set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage 9_hold -corners {SS FF}
 # A quarter of each layer's tracks is kept free, as the platform does
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 

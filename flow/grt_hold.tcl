@@ -10,17 +10,8 @@
 # as shift mode). Setup at SS is not seen here: the paths touched are port
 # inputs with 400 ps of budget.
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
-source $::env(PROJECT_ROOT)/flow/corners.tcl
 
-read_stage 10_grt_both
-read_timing_libraries FF
-set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage 10_grt_both -corners FF
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 set report_dir $build_dir/reports

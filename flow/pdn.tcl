@@ -1,6 +1,5 @@
 # Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh, macro straps
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_stage 3_tapcell
 

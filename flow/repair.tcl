@@ -5,17 +5,8 @@
 # scan_en and test_mode are left free, as in placement, so that the shift
 # paths get hold repair along with the functional ones.
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-read_stage 8_cts
-source $::env(PROJECT_ROOT)/flow/corners.tcl
-read_corner_libraries {SS FF}
-set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage 8_cts -corners {SS FF}
 estimate_parasitics -placement
 
 slacks "before repair"

@@ -12,22 +12,10 @@
 # synchronizer's first flop, which functional mode leaves without a hold
 # check. Setup is repaired again at global routing, with both corners.
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
-# slacks
-source $::env(PROJECT_ROOT)/flow/corners.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-read_stage $::env(HOLD_IN)
-read_timing_libraries $corner
-set ::clock_tree_built 1
-read_constraints $mode
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_parasitic_estimates
-set_barred_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage $::env(HOLD_IN) -corners $corner -mode $mode
 estimate_parasitics -placement
 
 slacks "$mode $corner, before hold repair"

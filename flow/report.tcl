@@ -1,7 +1,6 @@
 # Placed timing at SS in one mode, ideal clocks; fails on any unconstrained
 # endpoint or register without a clock
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 set mode $::env(MODE)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place"}]

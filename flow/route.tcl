@@ -1,6 +1,5 @@
 # Detailed routing on M1 to M7
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_stage 10_grt
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,6 +1,5 @@
 # Well taps and end caps; rows are cut around the macros and their halos
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 
 read_stage 2_floorplan
 

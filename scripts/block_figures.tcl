@@ -7,7 +7,6 @@
 #   REPORT        where the figures go (default build/figures/block_figures.txt)
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/settings.tcl
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
