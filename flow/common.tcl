@@ -168,3 +168,22 @@ proc open_stage {stage args} {
   set_barred_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
+
+# Input-port hold paths lost about 20 ps from the global routes' estimate
+# to sign-off on the second layout: scan_in[3] went from over +5 ps at FF to
+# -7.2 ps in our own extracted timing and -15.3 ps in sign-off's. Hold repair
+# therefore sees every input's minimum delay this much earlier than the SDC
+# gives it. Functional mode leaves rst_n without a hold check, so it keeps its
+# own constraints there.
+proc tighten_input_hold {mode margin} {
+  set core {sym_valid sym_first sym_i[*] sym_q[*] dec_ready}
+  if {$mode eq "shift"} {
+    lappend core rst_n
+  }
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core "scan_in\[$chain\]"
+  }
+  set fabric {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[15]}
+  set_input_delay {*}$::core_outside -min [expr {-$margin}] [get_ports $core]
+  set_input_delay {*}$::fabric_outside -min [expr {-$margin}] [get_ports $fabric]
+}

@@ -12,6 +12,7 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 open_stage 10_grt_both -corners FF
+tighten_input_hold func 25
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 set report_dir $build_dir/reports

@@ -11,8 +11,10 @@ estimate_parasitics -placement
 
 slacks "before repair"
 # Slew and capacitance margins: the first routed layout had 66 pins over
-# the slew limit that the placement estimate put under it
-repair_design -slew_margin 20 -cap_margin 10
+# the slew limit that the placement estimate put under it, and the second,
+# repaired with 20% here and 25% at global routing, still had 3 pins in the
+# back shifter at 333 ps against 320
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1

@@ -16,6 +16,7 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 open_stage $::env(HOLD_IN) -corners $corner -mode $mode
+tighten_input_hold $mode 20
 estimate_parasitics -placement
 
 slacks "$mode $corner, before hold repair"
