@@ -502,6 +502,20 @@ LANES (32 by default) must divide 64. Each lane holds 64 / LANES rows, and a
 layer takes 16 x 64 / LANES cycles. Only LANES = 32 is simulated; LANES = 16 is
 elaborated and synthesized for the size comparison of the first synthesis.
 
+Size
+----
+
+The plan sized the block at about 50,000 cells. The first synthesis at 32
+lanes counted 152,940 logic cells, and the cell ceiling of 155,000 is
+set from it. Most of the difference is storage. The design holds
+27,161 registers, and ASAP7 has no flop with an enable, nor a scan flop with
+a Q output, so every register that holds its value is a flop, an inverter
+and a recirculation multiplexer in front of it. The lanes' Q store (8,192
+bits) and the four record sets (7,680 bits) alone are about 16,000 flops and
+32,000 logic cells held this way, and the demapper's pipeline and word
+buffers add about 4,000 flops. Neither the lane count nor the arithmetic
+moves the figure much: 16 lanes gave 161,458 cells against 166,012 at 32.
+
 Clocks, resets, modes and test
 ==============================
 
