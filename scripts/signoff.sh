@@ -39,7 +39,8 @@ step netlist_sim_bad_inputs scripts/netlist_sim/netlist_sim.sh cases
 step block_figures openroad_script scripts/block_figures.tcl
 step leakage_before_swap env DB=build/flow/11_route.odb REPORT=build/figures/leakage_routed.txt openroad_script scripts/leakage.tcl
 step leakage openroad_script scripts/leakage.tcl
-step signoff_run signoff run signoff/pinnacle_ldpc.toml
+# SIGNOFF_ARGS passes options such as --record to the run
+step signoff_run signoff run signoff/pinnacle_ldpc.toml ${SIGNOFF_ARGS:-}
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
