@@ -4,13 +4,14 @@
 #   make tables    regenerate the code tables package from the model
 #   make vectors   regenerate the test vectors
 #   make bench     signoff's design and bench checks on the RTL
+#   make gate-window  the demapper's clock gate against its idle time, on the RTL and a bad input
 #   make place     the flow through placement, with its reports and checks
 #   make signoff   the flow and the whole sign-off run
 
 SIGNOFF_CONFIG := signoff/pinnacle_ldpc.toml
 PYTHON := python3
 
-.PHONY: ci model-test tables tables-check vectors bench mutants place signoff clean
+.PHONY: ci model-test tables tables-check vectors bench mutants gate-window place signoff clean
 
 ci:
 	scripts/ci.sh
@@ -35,6 +36,9 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+gate-window:
+	scripts/gate_window.sh
 
 place:
 	$(MAKE) -f flow/Makefile place

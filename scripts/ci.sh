@@ -25,6 +25,7 @@ step() {
 step model_tests make model-test
 step tables make tables-check
 step bench make mutants
+step gate_window make gate-window
 step place make place
 step floorplan_check_bad_input make -f flow/Makefile check-floorplan-case
 
