@@ -21,7 +21,8 @@ COMMAND = "python3 model/gen_vectors.py"
 class Chain:
     """One transmitted chain: configuration, info bits, codewords and channel samples."""
 
-    def __init__(self, rng, positions, termination, esn0_db, length=None, noise_scale=None, flips=(), full_scale=0):
+    def __init__(self, rng, positions, termination, esn0_db, length=None, noise_scale=None, flips=(), full_scale=0,
+                 nulled=0, null_level=0):
         self.positions = positions
         self.termination = termination
         self.length = positions if length is None else length
@@ -37,6 +38,8 @@ class Chain:
         self.samples = model.channel(rng, model.modulate(sent), sigma2)
         if full_scale:
             self.samples = push_to_full_scale(rng, self.samples, full_scale)
+        if nulled:
+            self.samples = null_samples(rng, self.samples, nulled, null_level)
 
     def register(self):
         return int(self.termination) | ((self.length & 0xFF) << 8)
@@ -75,6 +78,17 @@ def push_to_full_scale(rng, samples, count):
         impulse = rng.integers(0, 3 * model.AMPLITUDE_STEP, size=picked.size)
         impulse[::2] = 2 * model.AMPLITUDE_STEP
         flat[picked] = np.clip(flat[picked] + np.sign(flat[picked]) * impulse, model.SAMPLE_MIN, model.SAMPLE_MAX)
+    return samples
+
+
+def null_samples(rng, samples, count, level):
+    """count I samples of each position within a step of level's amplitude set to zero, as a burst would."""
+    samples = samples.copy()
+    amplitude = model.LEVEL_AMPLITUDE[level] * model.AMPLITUDE_STEP
+    for position in samples:
+        near = np.flatnonzero(np.abs(position[:, 0] - amplitude) <= model.AMPLITUDE_STEP)
+        picked = rng.choice(near, size=min(count, near.size), replace=False)
+        position[picked, 0] = 0
     return samples
 
 
@@ -148,6 +162,10 @@ def case_boundary(rng):
     cut = Chain(rng, 3, True, 23.0, length=5)
     open_chain = Chain(rng, 4, False, 22.5)
     final = Chain(rng, 6, True, 25.0)
+    # A noise scale far below the channel's keeps the extrinsics out of saturation, so the metric of a level far
+    # from the sample can still decide, as at a nulled sample whose a priori points to level 4. Seed 7 is one whose
+    # decisions move when that metric is off, which most seeds' do not.
+    low_scale = Chain(np.random.default_rng([104, 7]), 6, True, 36.0, noise_scale=32, nulled=1, null_level=4)
     stream = junk(rng, 40)
     stream += first.symbols()
     stream += junk(rng, 30)
@@ -155,10 +173,12 @@ def case_boundary(rng):
     stream += cut.symbols(2 * model.SYMBOLS + 50)
     stream += open_chain.symbols()
     stream += final.symbols()
+    stream += low_scale.symbols()
     note = ("40 symbols before the first sym_first; chain of 6 (termination on); 30 symbols after it; "
             "chain of 8 at another noise scale; chain of length 5 cut after 2 positions and 50 symbols "
-            "by an early sym_first; chain of 4 with termination off; terminated chain of 6")
-    return stream, [first, second, cut, open_chain, final], note
+            "by an early sym_first; chain of 4 with termination off; terminated chain of 6; terminated chain of 6 "
+            "at noise scale 32 and Es/N0 36 dB, one I sample near level 4 of each position set to zero")
+    return stream, [first, second, cut, open_chain, final, low_scale], note
 
 
 def case_reset(rng):
