@@ -116,8 +116,12 @@ scan_run() {
     [[ $result == "scan_shift: PASS"* ]]
 }
 
-# Reset run in a folder; prints the result line
-reset_run() {
+# Reset runs in a folder, one per case and side by side; prints their
+# result lines
+reset_cases="fabric_first core_first core_alone fabric_alone"
+jobs_max=${NETLIST_SIM_JOBS:-3}
+
+reset_build() {
     local folder=$1
     local case_script=${2:-}
     local times=""
@@ -133,13 +137,43 @@ reset_run() {
         return 1
     fi
     times+=", Icarus build ${elapsed} s"
-    timed vvp -n "$folder/reset_x.vvp" > "$folder/run.log" 2>&1
-    times+=", run ${elapsed} s"
     echo "$times" > "$folder/times.txt"
-    local result
-    result=$(grep -E '^reset_x: (PASS|FAIL)' "$folder/run.log" | tail -n 1)
-    echo "${result:-reset_x: FAIL no result, log in $folder/run.log}"
-    [[ $result == "reset_x: PASS"* ]]
+    echo "$source_line" > "$folder/source.txt"
+}
+
+# Runs the named cases of a built folder, with extra plusargs, and prints
+# one result line per case
+reset_cases_run() {
+    local folder=$1
+    local suffix=$2
+    shift 2
+    local cases=$1
+    shift
+    local start=$SECONDS
+    local name
+    for name in $cases; do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+            wait -n
+        done
+        vvp -n "$folder/reset_x.vvp" +case="$name" "$@" > "$folder/run_$name$suffix.log" 2>&1 &
+    done
+    wait
+    echo "run of $cases$suffix $((SECONDS - start)) s" >> "$folder/times.txt"
+    for name in $cases; do
+        local result
+        result=$(grep -E '^reset_x: (PASS|FAIL)' "$folder/run_$name$suffix.log" | tail -n 1)
+        echo "${result:-reset_x: FAIL $name: no result, log in $folder/run_$name$suffix.log}"
+    done
+}
+
+reset_run() {
+    local folder=$1
+    local case_script=${2:-}
+    reset_build "$folder" "$case_script" || return 1
+    local results
+    results=$(reset_cases_run "$folder" "" "$reset_cases")
+    echo "$results"
+    ! grep -qv '^reset_x: PASS' <<< "$results"
 }
 
 # Every run reads one copy, since the flow may rewrite the database meanwhile
@@ -187,16 +221,25 @@ fi
 
 # Four-state reset
 if [ "$mode" = reset ] || [ "$mode" = all ]; then
-    result=$(reset_run "$build/reset")
+    results=$(reset_run "$build/reset")
     reset_status=$?
     {
         echo "Four-state reset simulation of $source_line"
         echo
         echo "$cell_line"
-        echo "run times: $(cat "$build/reset/times.txt" 2>/dev/null)"
+        echo "times: $(paste -sd ';' "$build/reset/times.txt" 2>/dev/null | sed 's/;/; /g')"
+        for name in $reset_cases; do
+            echo
+            echo "case $name"
+            grep -h '^reset_x: ' "$build/reset/run_$name.log" 2>/dev/null | grep -v '^reset_x: \(PASS\|FAIL\)'
+        done
         echo
-        grep -h '^reset_x: ' "$build/reset/run.log" 2>/dev/null | grep -v '^reset_x: \(PASS\|FAIL\)'
-        echo "$result"
+        echo "$results"
+        if [ "$reset_status" -eq 0 ]; then
+            echo "reset_x: PASS 4 of 4 cases"
+        else
+            echo "reset_x: FAIL $(grep -c '^reset_x: PASS' <<< "$results") of 4 cases passed"
+        fi
     } > "$build/reset_x.rpt"
     [ "$reset_status" -eq 0 ] || status=1
 fi
@@ -228,24 +271,64 @@ if [ "$mode" = cases ] || [ "$mode" = all ]; then
             echo "scan_si_swapped: failed for another reason: $result"
         fi
 
-        result=$(reset_run "$build/case_reset" "$root/tests/cases/reset_x_flop_without_reset.tcl")
-        if [ $? -eq 0 ]; then
-            echo "reset_x_flop_without_reset: not rejected: $result"
-        elif [[ $result == "reset_x: FAIL dec_valid unknown in "* ]]; then
-            echo "reset_x_flop_without_reset: rejected as expected: $result"
+        # A flop without reset must fail every case
+        flop_rejected=0
+        if results=$(reset_build "$build/case_reset" "$root/tests/cases/reset_x_flop_without_reset.tcl" &&
+            reset_cases_run "$build/case_reset" "" "$reset_cases"); then
+            while read -r line; do
+                if [[ $line =~ ^reset_x:\ FAIL\ [a-z_]+:\ dec_valid\ unknown\ in\  ]]; then
+                    flop_rejected=$((flop_rejected + 1))
+                fi
+            done <<< "$results"
+        fi
+        echo "$results"
+        if [ "$flop_rejected" -eq 4 ]; then
+            echo "reset_x_flop_without_reset: rejected as expected in 4 of 4 cases"
             rejected=$((rejected + 1))
         else
-            echo "reset_x_flop_without_reset: failed for another reason: $result"
+            echo "reset_x_flop_without_reset: rejected for dec_valid in $flop_rejected of 4 cases"
         fi
 
-        if [ "$rejected" -eq 3 ]; then
-            echo "netlist_sim cases: PASS 3 of 3 bad inputs rejected"
+        # The lone-reset cases without their reset must fail on the good
+        # netlist, for the outputs that the unknown inputs reach
+        lone_rejected=0
+        if ! cmp -s "$build/reset/source.txt" <(echo "$source_line"); then
+            reset_build "$build/reset" > /dev/null
+        fi
+        if [ -s "$build/reset/reset_x.vvp" ] && cmp -s "$build/reset/source.txt" <(echo "$source_line"); then
+            results=$(reset_cases_run "$build/reset" "_skipped" "core_alone fabric_alone" +skip_lone_reset)
+            echo "$results"
+            grep -q '^reset_x: FAIL core_alone: .*sym_ready unknown' <<< "$results" && lone_rejected=$((lone_rejected + 1))
+            grep -q '^reset_x: FAIL fabric_alone: .*IRQ_ENABLE read 0*[xX]' <<< "$results" && lone_rejected=$((lone_rejected + 1))
+        fi
+        if [ "$lone_rejected" -eq 2 ]; then
+            echo "reset_x_lone_reset_skipped: rejected as expected in 2 of 2 cases"
+            rejected=$((rejected + 1))
         else
-            echo "netlist_sim cases: FAIL $rejected of 3 bad inputs rejected"
+            echo "reset_x_lone_reset_skipped: rejected in $lone_rejected of 2 cases"
+        fi
+
+        # A core reset that sym_ready and STATUS do not show must fail
+        # core_alone on both
+        results=$(reset_build "$build/case_hidden" "$root/tests/cases/reset_x_core_reset_hidden.tcl" &&
+            reset_cases_run "$build/case_hidden" "" core_alone)
+        echo "$results"
+        if grep -q '^reset_x: FAIL core_alone: .*STATUS in core reset read' <<< "$results" &&
+            grep -q '^reset_x: FAIL core_alone: .*sym_ready or dec_valid not low' <<< "$results"; then
+            echo "reset_x_core_reset_hidden: rejected as expected"
+            rejected=$((rejected + 1))
+        else
+            echo "reset_x_core_reset_hidden: not rejected for both sym_ready and STATUS"
+        fi
+
+        if [ "$rejected" -eq 5 ]; then
+            echo "netlist_sim cases: PASS 5 of 5 bad inputs rejected"
+        else
+            echo "netlist_sim cases: FAIL $rejected of 5 bad inputs rejected"
         fi
     } > "$build/cases.rpt"
     cat "$build/cases.rpt"
-    [ "$rejected" -eq 3 ] || status=1
+    [ "$rejected" -eq 5 ] || status=1
 fi
 
 # Result lines last
