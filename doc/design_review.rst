@@ -31,8 +31,9 @@ those that compare every decoded word with the reference model. A cover marked
        to the last memory write, and the synchronized reset forces all gates on
        (Clock gating).
      - Gate assertions in the decoder and demapper in every bench run;
-       +test=clean and +test=noisy with gating active; the four-state reset
-       simulation (not built yet).
+       +test=clean and +test=noisy with gating active; the demapper's gate
+       against its idle cycles (``scripts/gate_window.sh``); the four-state
+       reset simulation.
    * - DR-2
      - Layer 0 writes the blocks it shares with layer 2 at layer cycles 55 to
        69, and layer 2 starts reading at 64. In the wrong read order, layer 2

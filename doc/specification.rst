@@ -611,7 +611,9 @@ on. The phase alone is not enough, because the lanes' last writes drain into the
 next demap phase up to t = 37 and the demapper's last writes land at decode
 cycle 13. Gated groups: the demapper datapath, the shifters, each lane's logic
 and each lane's Q store. The bench asserts that no memory write issues while its
-source's gate is closed.
+source's gate is closed, and a monitor bound into the demapper
+(``scripts/gate_window.sh``) fails when the demapper's gate is open while the
+demapper is idle.
 
 Physical plan
 =============

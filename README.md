@@ -105,11 +105,12 @@ make ci
 
 It runs the model's own tests, checks that the committed table package equals
 what its generator writes, runs signoff's lock, design, bench, coverage and
-mutants checks, takes the flow through placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), runs `signoff run --early` on the placed database and the
-floorplan and scan check, and shows that check failing once on a bad settings
-file.
+mutants checks, runs the demapper's clock-gate check on the RTL and on its bad
+input (`make gate-window`, about 1.5 minutes), takes the flow through
+placement (which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), runs `signoff run
+--early` on the placed database and the floorplan and scan check, and shows
+that check failing once on a bad settings file.
 
 ## Layout of the repository
 
@@ -118,11 +119,11 @@ file.
 | doc/ | specification, interface, integration notes, design review |
 | model/ | reference model, code tables generator, vector generator, error-rate script |
 | rtl/ | SystemVerilog, one module per file; `ldpc_tables_pkg.sv` is generated |
-| tb/ | top-level testbench |
-| tests/cases/ | vectors from the model and the floorplan check's bad input |
+| tb/ | top-level testbench, reset and scan benches of the gate netlist, demapper gate monitor |
+| tests/cases/ | vectors from the model and the bad inputs of our own checks |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis configuration and our own OpenROAD stages |
-| scripts/ | CI driver and the floorplan and scan check |
+| scripts/ | CI driver, floorplan and scan check, netlist simulations, gate-window check |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 
@@ -138,7 +139,9 @@ a reason from a report, a review or a failing test.
 (`make -f flow/Makefile gds`), then runs our own checks of the laid-out block
 and the whole `signoff run`. Our own checks are the scan shift simulation of
 every chain (Verilator, about 11 minutes), the four-state reset simulation
-(Icarus, about 2 minutes), the three bad inputs that each must fail, the
+(Icarus, four cases: both resets from power-up in either order, and each
+reset alone after its domain's inputs were unknown, about 2.5 minutes), the
+five bad inputs that each must fail (about 20 minutes), the
 clock insertion, skew, Vt mix and utilization figures
 (`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
 the Vt swap (`scripts/leakage.tcl`).
@@ -200,16 +203,14 @@ Open:
   runs in a fresh session.
 - the SRAMs are clocked after, not ahead of, their write-data registers, so
   their 50 ps of hold is met by hold buffers rather than by early clocking.
-- mutant survivors: a high bit of one of the demapper's odd multiples of y x n
-  (it only lowers the metric of a level that is never the maximum at large |y|,
-  so it may be unobservable at the ports; not proved) and the demapper's gate
-  enable stuck on (changes power only).
+- mutant survivor: the demapper's gate enable stuck on changes no port, so
+  sign-off's mutant check still counts it. `scripts/gate_window.sh` catches it
+  with a monitor bound into the demapper (runs/survivors_and_resets.rst).
 - dec_parity_ok checks only the position's own row block, so an error pattern
   that closes a cycle through those checks passes; the model counted such
   positions at 21.0 to 21.5 dB.
 - the scan shift simulation runs on zero-delay models in Verilator (race free
-  by construction, with a cell test that catches a racing model), and the
-  reset simulation tests one reset order only.
+  by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
 - `flow/cts_tree.tcl` repeats the macro hookup of `flow/cts.tcl` (about 30
   lines), since it is kept as an alternative to it.
