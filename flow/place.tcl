@@ -2,9 +2,111 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 open_stage 5_scan -tree 0 -free 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 buffer_ports
 global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+# Lane array
+# The lanes are placed as an array of four columns by eight rows between the
+# shifters and the record memory, each lane in a box of its own, so that a
+# lane's registers stay together under its two clock gates. The array ends at
+# the record memory's halo, and a channel between its second and third
+# columns holds the record unit, which talks to every lane. Lanes 4g to
+# 4g + 3 share a record word and form a square of two by two, with lanes 0 to
+# 15 in the north half. A box is as tall as an eighth of the core and as wide
+# as the largest lane needs at the placement density, counting the padding of
+# a site on either side of each cell.
+#
+# The placer's own regions did not converge here (lane overflow held at 1.10
+# until RePlAce stopped on divergence), so the lanes are moved instead. After
+# the first placement each lane's cells are spread over its box by their rank
+# in x and in y, which keeps their order, and held there while the rest of
+# the design is placed again around them.
+set lane_columns 4
+set lane_rows 8
+set lane_density 0.62
+set record_channel 20.0
+set lanes [expr {$lane_columns * $lane_rows}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set site_height [$site getHeight]
+set lane_area {}
+set lane_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_decoder/g_lane\\\[(\d+)\\\]\.} [$inst getName] -> lane]} continue
+  set master [$inst getMaster]
+  dict incr lane_area $lane [expr {([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
+  dict lappend lane_cells $lane $inst
+}
+if {[dict size $lane_area] != $lanes} {
+  error "found [dict size $lane_area] lanes, expected $lanes"
+}
+set core [$block getCoreArea]
+set row_height [expr {[$core dy] / $lane_rows}]
+set largest [tcl::mathfunc::max {*}[dict values $lane_area]]
+set column_width [expr {round($largest / $lane_density / $row_height)}]
+set record_box [[$block findInst u_record_mem/u_macro] getBBox]
+set array_east [expr {[$record_box xMin] - round($macro_halo * $dbu)}]
+set channel [expr {round($record_channel * $dbu)}]
+proc column_west {column} {
+  global array_east column_width channel lane_columns
+  set west [expr {$array_east - ($lane_columns - $column) * $column_width}]
+  if {$column < $lane_columns / 2} {
+    set west [expr {$west - $channel}]
+  }
+  return $west
+}
+
+# Positions by rank along one axis, spread evenly from low over span
+proc spread {cells axis low span} {
+  set order {}
+  foreach inst $cells {
+    lappend order [list $inst [lindex [$inst getLocation] $axis]]
+  }
+  set count [llength $order]
+  set positions {}
+  set rank 0
+  foreach entry [lsort -integer -index 1 $order] {
+    dict set positions [lindex $entry 0] [expr {round($low + ($rank + 0.5) * $span / $count)}]
+    incr rank
+  }
+  return $positions
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set group [expr {$lane / 4}]
+  set column [expr {2 * ($group % 2) + $lane % 2}]
+  set row [expr {$lane_rows - 1 - 2 * ($group / 2) - ($lane % 4) / 2}]
+  set x0 [column_west $column]
+  set y0 [expr {[$core yMin] + $row * $row_height}]
+  set cells [dict get $lane_cells $lane]
+  set xs [spread $cells 0 $x0 [expr {$column_width - 2 * $site_width}]]
+  set ys [spread $cells 1 $y0 [expr {$row_height - $site_height}]]
+  foreach inst $cells {
+    $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
+  }
+}
+puts [format "lane array: %d boxes of %.1f x %.1f um, west edge at %.1f um, record channel %.1f um" $lanes \
+  [expr {double($column_width) / $dbu}] [expr {double($row_height) / $dbu}] [expr {double([column_west 0]) / $dbu}] $record_channel]
+
+# Overlapping held cells made the placer diverge, so the lanes are made
+# legal before they are held
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+dict for {lane cells} $lane_cells {
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+  }
+}
+global_placement -skip_initial_place -density 0.62 -pad_left 1 -pad_right 1
+dict for {lane cells} $lane_cells {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 global_connect
 write_stage 6_place_global

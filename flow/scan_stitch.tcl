@@ -8,6 +8,10 @@
 # on different branches of the tree see its skew as hold on the shift path,
 # so keeping them on one branch saves most of the hold buffers
 # (runs/scan_order.rst). The hclk flops form the last chain the same way.
+#
+# The scan ports sit on the south edge. A chain's head and tail are the flops
+# of its strip nearest its two pins, and the strips go to the chains in the
+# order of their pins from west to east, so the port paths stay short.
 
 # Clock port that reaches a net, through buffers and clock gates
 proc clock_source {net} {
@@ -114,6 +118,38 @@ proc by_branch {flops} {
   return $order
 }
 
+# Centre of a port's pin
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {flops point} {
+  lassign $point px py
+  set best ""
+  set best_distance 1e30
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A strip as one chain: its head and tail nearest the chain's pins, the rest
+# branch by branch between them
+proc chain_with_ends {index flops} {
+  set head [nearest_flop $flops [pin_centre "scan_in\[$index\]"]]
+  set flops [lsearch -all -inline -not -exact $flops $head]
+  set tail [nearest_flop $flops [pin_centre "scan_out\[$index\]"]]
+  set flops [lsearch -all -inline -not -exact $flops $tail]
+  return [concat [list $head] [by_branch $flops] [list $tail]]
+}
+
 proc stitch_chain {index flops} {
   global block
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -145,13 +181,27 @@ foreach inst $core_flops {
 }
 set by_x [lmap entry [lsort -integer -index 1 $by_x] {lindex $entry 0}]
 set count [llength $by_x]
+set chains_by_pin {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  set strip [by_branch [lrange $by_x $first $last]]
+  set pins_x [expr {[lindex [pin_centre "scan_in\[$chain\]"] 0] + [lindex [pin_centre "scan_out\[$chain\]"] 0]}]
+  lappend chains_by_pin [list $chain $pins_x]
+}
+set chains_by_pin [lmap entry [lsort -integer -index 1 $chains_by_pin] {lindex $entry 0}]
+set dbu [$block getDbUnitsPerMicron]
+for {set strip_index 0} {$strip_index < $core_chains} {incr strip_index} {
+  set chain [lindex $chains_by_pin $strip_index]
+  set first [expr {$strip_index * $count / $core_chains}]
+  set last [expr {($strip_index + 1) * $count / $core_chains - 1}]
+  set strip [chain_with_ends $chain [lrange $by_x $first $last]]
   stitch_chain $chain $strip
   set branches [llength [lsort -unique [lmap inst $strip {clock_branch $inst}]]]
-  puts "scan chain $chain: [expr {$last - $first + 1}] flops on clk, $branches clock branches"
+  set ends {}
+  foreach {inst port} [list [lindex $strip 0] "scan_in\[$chain\]" [lindex $strip end] "scan_out\[$chain\]"] {
+    lassign [$inst getLocation] x y
+    lassign [pin_centre $port] px py
+    lappend ends [format "%.1f" [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
+  }
+  puts "scan chain $chain: [expr {$last - $first + 1}] flops on clk, $branches clock branches, ends [join $ends { and }] um from their pins"
 }
 stitch_chain $scan_fabric_chain [by_branch $fabric_flops]
 puts "scan chain $scan_fabric_chain: [llength $fabric_flops] flops on hclk"
