@@ -18,8 +18,9 @@ set block [ord::get_db_block]
 # Clock-pin slew. Sign-off holds every clock pin to 60 ps at TT on the
 # extracted wires; slews at SS are about 1.5 times those at TT (SS 29.8 ps
 # against TT 19.4 ps mean over the lanes' outputs at the floorplan), so a pin
-# read here at SS on estimated wires is held to 60 ps, for routed wires that
-# come out longer than the estimate. The misses are mostly wire: a leaf
+# read here at SS on estimated wires is held to 50 ps, because the second
+# layout's routed wires left 76 pins at up to 86.7 ps at TT from a 60 ps
+# hold here. The misses are mostly wire: a leaf
 # buffer whose registers lie on both sides of a gap (a lane's outlying
 # posterior registers) gives its far pins 120 to 170 ps behind a driver
 # that switches in 34 ps. Such a leaf is split in two along its longer
@@ -29,7 +30,7 @@ set block [ord::get_db_block]
 # on a net that drives registers, clock gates or macros only (a leaf).
 # Any other net over the limit gets its driver one size up. Rounds go on
 # until no pin is over.
-set clock_slew_limit 60
+set clock_slew_limit 50
 set buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 

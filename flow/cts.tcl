@@ -1,37 +1,271 @@
-# Clock tree, as the specification's clock-tree section sets it out
-#
-# The root is each clock port. The macros' clock pins are taken off the net
-# before the tree is built, since the tree builder would otherwise give them a
-# macro tree of their own, clocked well apart from the registers. Once the
-# register tree stands, each macro gets a leaf buffer of its own at its pin,
-# fed from the net that feeds the nearest register leaf buffer. Hung on that
-# net directly, a macro's 25 fF pin and the wire to it slowed the neighbouring
-# leaves by up to 100 ps.
+# Clock tree: our own trunk and H-tree to sixteen taps, the clock gates one
+# level below the taps, and the tree builder's local trees below them
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 open_stage 7_place -tree 0 -free 0
-
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc clock_cell {size} {
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+}
+
+proc microns {value} {
+  global dbu
+  return [format %.1f [expr {double($value) / $dbu}]]
+}
+
+# Cell of the distribution at a computed point, driving a net of its own
+proc tree_cell {label size input x y} {
+  global block
+  set inst [odb::dbInst_create $block [clock_cell $size] clk_tree_$label]
+  set output [odb::dbNet_create $block clk_tree_$label]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
 
 # Macro clock pins off the tree
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  lappend macro_pins $iterm [$net getName]
+  lappend macro_pins $iterm
   $iterm disconnect
 }
-puts "[expr {[llength $macro_pins] / 2}] macro clock pins taken off the tree"
 
-repair_clock_inverters
+# Sinks of clk
+set clk_net [[$block findBTerm clk] getNet]
+set registers {}
+set gates {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend registers $iterm
+  }
+}
+puts "clk: [llength $registers] registers and [llength $gates] clock gates on the port, [llength $macro_pins] macros"
+
+# Port inverter and trunk
+# The distribution is built of inverters, six from the port to each tap, so
+# that rise and fall alternate along the 330 um path and the taps keep the
+# port's duty cycle. The first stands on the row at the pin, and a second one
+# halfway to the core centre keeps the slew of the 150 um trunk.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set trunk [tree_cell port INVx13 $clk_net [$core xMin] $pin_y]
+set trunk [tree_cell trunk INVx13 $trunk [expr {([$core xMin] + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}]]
+
+# H-tree
+# The root at the core centre drives two inverters a quarter of the core's
+# width to either side, each of those two a quarter of its height up and
+# down, and each of those four an H to the centres of the four cells of its
+# quadrant. The sixteen cells are the taps' regions.
+set width [$core dx]
+set height [$core dy]
+set root [tree_cell root INVx13 $trunk $centre_x $centre_y]
+set taps {}
+foreach side {0 1} {
+  set x1 [expr {$centre_x + (2 * $side - 1) * $width / 4.0}]
+  set level1 [tree_cell h_$side INVx13 $root $x1 $centre_y]
+  foreach half {0 1} {
+    set y2 [expr {$centre_y + (2 * $half - 1) * $height / 4.0}]
+    set level2 [tree_cell h_${side}_$half INVx13 $level1 $x1 $y2]
+    foreach quarter_x {0 1} {
+      foreach quarter_y {0 1} {
+        set column [expr {2 * $side + $quarter_x}]
+        set row [expr {2 * $half + $quarter_y}]
+        set x [expr {$x1 + (2 * $quarter_x - 1) * $width / 8.0}]
+        set y [expr {$y2 + (2 * $quarter_y - 1) * $height / 8.0}]
+        dict set taps $column,$row [tree_cell tap_${column}_$row INVx13 $level2 $x $y]
+        dict set tap_points $column,$row [list $x $y]
+      }
+    }
+  }
+}
+
+proc tap_of {x y} {
+  global core width height
+  set column [expr {min(3, max(0, int(4.0 * ($x - [$core xMin]) / $width)))}]
+  set row [expr {min(3, max(0, int(4.0 * ($y - [$core yMin]) / $height)))}]
+  return $column,$row
+}
+
+# Clock gates
+# A gate's registers are grouped by tap region. A group of fewer than
+# gate_group registers joins the group nearest to it, and a group of more
+# than gate_group_max is halved along the longer side of its box until none
+# is. Every further group gets a copy of the gate with the same enables, so
+# that each gated tree is about as small as a lane's (the demapper's 3,963
+# registers came 50 ps after the lanes on one gate, the shifters' 512 about
+# 50 ps after them on one region's gate). Each gate is placed at the centre
+# of its registers and clocked from the tap of its region, one level below
+# the tap. Gates take the SLVT flavour of their size, like the clock buffers.
+set gate_group 40
+set gate_group_max 300
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+proc halves {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set placed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit] [halves [lrange $sorted $half end] $limit]]
+}
+
+set gate_nets {}
+set gate_copies 0
+foreach gate $gates {
+  regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] {} size
+  $gate swapMaster [clock_cell $size]
+  set output [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [tap_of $x $y] $iterm
+  }
+  set kept {}
+  set small {}
+  dict for {tap members} $groups {
+    if {[llength $members] >= $gate_group} {
+      dict set kept $tap $members
+    } else {
+      lappend small $members
+    }
+  }
+  if {![dict size $kept]} {
+    set kept [dict create all [concat {*}[dict values $groups]]]
+    set small {}
+  }
+  foreach members $small {
+    lassign [centre_of $members] x y
+    set nearest ""
+    set nearest_distance 1e30
+    dict for {tap kept_members} $kept {
+      lassign [centre_of $kept_members] kx ky
+      set distance [expr {abs($kx - $x) + abs($ky - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $tap
+        set nearest_distance $distance
+      }
+    }
+    dict set kept $nearest [concat [dict get $kept $nearest] $members]
+  }
+
+  set parts {}
+  dict for {tap members} $kept {
+    lappend parts {*}[halves $members $gate_group_max]
+  }
+  set first 1
+  foreach members $parts {
+    lassign [centre_of $members] x y
+    if {$first} {
+      set cell $gate
+      set net $output
+      set first 0
+    } else {
+      set label [incr gate_copies]
+      set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$label]
+      set net [odb::dbNet_create $block [$output getName]_$label]
+      $net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$cell findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set clock_pin [$cell findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [dict get $taps [tap_of $x $y]]
+    lappend gate_nets [$net getName]
+  }
+}
+puts "[llength $gates] clock gates, $gate_copies copies"
+
+# Registers
+# The ungated registers of a tap's region hang on a buffer of their own
+# beside the tap, in parallel with the region's gates.
+set register_nets {}
+foreach iterm $registers {
+  lassign [[$iterm getInst] getLocation] x y
+  set tap [tap_of $x $y]
+  if {![dict exists $register_nets $tap]} {
+    lassign [dict get $tap_points $tap] tap_x tap_y
+    dict set register_nets $tap [tree_cell regs_[string map {, _} $tap] BUFx12f [dict get $taps $tap] $tap_x $tap_y]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $register_nets $tap]
+}
+
+dict for {tap net} $taps {
+  set registers_here 0
+  if {[dict exists $register_nets $tap]} {
+    set registers_here [expr {[llength [[dict get $register_nets $tap] getITerms]] - 1}]
+  }
+  puts "tap $tap: $registers_here registers, [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
+# Legal places for the distribution, then held
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clk_tree_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+
+# Local trees, in one call
+set listed [concat [lmap net [dict values $register_nets] {$net getName}] $gate_nets hclk]
 clock_tree_synthesis \
+  -clk_nets [join $listed] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 100 \
-  -repair_clock_nets
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40
+
+# Trunk and H-tree wires, at twice the width and spacing on M6 and M7
+create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+foreach net [$block getNets] {
+  if {[string match clk_tree_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 # Buffers of the tree below a net, as {net driver-of-net} pairs, and the
 # nets that feed a leaf buffer (one whose loads include a register or gate)
@@ -60,41 +294,49 @@ proc tree_nets {net} {
   return $found
 }
 
-# Each macro pin gets its own leaf buffer, fed like its nearest register leaf
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-foreach {iterm name} $macro_pins {
-  set net [$block findNet $name]
-  set candidates [tree_nets $net]
-  if {![llength $candidates]} {
-    error "no leaf buffer below $name for [[$iterm getInst] getName]"
-  }
+# Each macro pin gets a leaf buffer of its own, fed like its nearest register
+# leaf buffer and of the same size, so that it sits at the leaves' level
+foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] ok px py
+  set net [dict get $register_nets [tap_of $px $py]]
   set best ""
   set best_distance 1e30
-  foreach pair $candidates {
+  foreach pair [tree_nets $net] {
     lassign $pair feed buffer
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $px) + abs($by - $py)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $feed
+      set best $pair
     }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer below [$net getName] for [[$iterm getInst] getName]"
+  }
+  lassign $best feed leaf_buffer
+  set master [$leaf_buffer getMaster]
+  if {[$master getWidth] < [[clock_cell BUFx8] getWidth]} {
+    set master [clock_cell BUFx8]
   }
   set macro [[$iterm getInst] getName]
   set label [string map {/ _} $macro]
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$label]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$label]
   set leaf [odb::dbNet_create $block clknet_macro_$label]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
-  $buffer setLocation $px $py
+  $buffer setLocation [expr {round($px)}] [expr {round($py)}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s clk by its own buffer from %s, %.1f um from the nearest register leaf buffer" $macro [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts "$macro clk by its own [$master getName] from [$feed getName], [microns $best_distance] um from the nearest register leaf"
 }
 
-
+# Gates go back to the legalizer; the distribution stays held
+foreach inst $held {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
