@@ -52,23 +52,25 @@ foreach iterm [$clk_net getITerms] {
 }
 puts "clk: [llength $registers] registers and [llength $gates] clock gates on the port, [llength $macro_pins] macros"
 
-# Port inverter and trunk
-# The distribution is built of inverters, six from the port to each tap, so
-# that rise and fall alternate along the 330 um path and the taps keep the
-# port's duty cycle. The first stands on the row at the pin, and a second one
-# halfway to the core centre keeps the slew of the 150 um trunk.
+# Port buffer and trunk
+# The port buffer stands on the row at the pin. Between it and the taps the
+# distribution is built of four inverters, so that rise and fall alternate
+# along the 330 um path, the first of them halfway to the core centre to
+# keep the slew of the 150 um trunk.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set trunk [tree_cell port INVx13 $clk_net [$core xMin] $pin_y]
+set trunk [tree_cell port BUFx16f $clk_net [$core xMin] $pin_y]
 set trunk [tree_cell trunk INVx13 $trunk [expr {([$core xMin] + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}]]
 
 # H-tree
 # The root at the core centre drives two inverters a quarter of the core's
 # width to either side, each of those two a quarter of its height up and
 # down, and each of those four an H to the centres of the four cells of its
-# quadrant. The sixteen cells are the taps' regions.
+# quadrant. The sixteen cells are the taps' regions. A tap is a BUFx24: its
+# 2.3 fF input keeps the H nets light, and it drives the gates of its region
+# (behind an INVx13 tap, gate clock pins saw up to 106 ps of slew).
 set width [$core dx]
 set height [$core dy]
 set root [tree_cell root INVx13 $trunk $centre_x $centre_y]
@@ -85,7 +87,7 @@ foreach side {0 1} {
         set row [expr {2 * $half + $quarter_y}]
         set x [expr {$x1 + (2 * $quarter_x - 1) * $width / 8.0}]
         set y [expr {$y2 + (2 * $quarter_y - 1) * $height / 8.0}]
-        dict set taps $column,$row [tree_cell tap_${column}_$row INVx13 $level2 $x $y]
+        dict set taps $column,$row [tree_cell tap_${column}_$row BUFx24 $level2 $x $y]
         dict set tap_points $column,$row [list $x $y]
       }
     }
