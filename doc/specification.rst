@@ -643,6 +643,23 @@ Pins: symbol input, clk and rst_n on the west edge, decoded output on the east
 edge, hclk, hresetn, AHB and irq on the north edge, test ports on the south
 edge.
 
+The 32 lanes are placed as an array of four columns by eight rows that ends
+at the record memory's halo, each lane in a box of its own (31.7 x 24.3 um,
+the largest lane's cells with the placer's padding at the placement density
+of 0.62). A 20 um channel between the second and third columns holds the
+record unit, which talks to every lane. Lanes 4g to 4g + 3 share a record
+word and form a square of two by two, lanes 0 to 15 in the north half. The
+placer keeps no region here, so placement runs twice: after the first pass
+each lane's cells are spread over its box by their rank in x and in y, and
+they are held there while the rest of the design is placed around them.
+With every lane in one box, no lane register lies far from its gates (in the
+second layout, 8 to 62 of a lane's 233 gated registers sat 30 to 116 um away
+from the rest).
+
+Scan chain heads and tails are the flops of each strip nearest their scan
+pins on the south edge, and the strips go to the chains in the order of
+their pins from west to east.
+
 Power grid
 ----------
 
@@ -655,26 +672,50 @@ strapped from M5. Static IR drop is limited to 2% per rail, with 4 mW for each
 Clock tree
 ----------
 
-The root is the clk pin on the west edge. The trunk runs to the core center and
-a balanced tree covers the flops, the clock gates and the five macro clock pins,
-which hang on the register tree rather than a separate macro tree. Clock buffers
-and gates are LVT or SLVT, and clock wire is estimated on M5. At SS the insertion
-delay must be at most 350 ps and the skew over all sinks, macros included, at
-most 80 ps, for hclk as well. The insertion budget per level is:
+The tree is built by our own script down to sixteen taps, and the tree
+builder only makes the local trees below them. A buffer stands on the row at
+the clk pin and an inverter halfway to the core centre. From the root at the
+centre, an H-tree of INVx13 reaches a quarter of the core's width to either
+side, then a quarter of its height up and down, and each of those four nodes
+drives an H to the centres of the four cells of its quadrant. These sixteen
+cells (73.7 x 48.6 um) are the taps' regions, and each tap is a BUFx24. The
+distribution's cells stand at their computed points and are held there, and
+its nets carry a rule of twice the width and spacing on M6 and M7.
+
+Each tap drives the clock gates of its region and one buffer for the
+region's ungated registers. A gate's registers are grouped by region (a
+region with fewer than 40 of them joins its nearest group), and a group of
+more than 300 is halved along its longer side. Every group gets its own copy
+of the gate with the same enables, placed at the centre of its registers, so
+every gate is one level below its tap and no gated tree spans more than its
+region. The 66 gates of the RTL become 111 in this way, and per-entry gates
+for the Q store or the record sets would join the same level. The builder
+then makes the trees below the register buffers, below every gate and for
+hclk in one call. Each macro clock pin gets a leaf buffer of its own, the
+size of its nearest register leaf and at least a BUFx8 for the 25 fF pin,
+fed from the same net as that leaf. Clock cells and gates are SLVT, and
+clock wire is estimated on M5.
+
+At SS the insertion delay must be at most 350 ps and the skew over all
+sinks, macros included, at most 80 ps, for hclk as well. On the placement
+estimate the levels take:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Budget (ps)
-   * - trunk, pin to core center
+     - Delay (ps)
+   * - pin to the root's input, port buffer and trunk
      - 90
-   * - clock gate
-     - 50
-   * - tree below the gate
-     - 160
-   * - leaf buffer and wire
-     - 50
+   * - H-tree and tap, root to tap output
+     - 145 to 155
+   * - clock gate, or register buffer
+     - 30 to 45, or 20
+   * - local tree and leaf
+     - 60 to 100
+
+The built tree reaches 367 ps with 75 ps of skew on this estimate, so
+insertion is still over its limit (run record *Clock tree, designed*).
 
 The macros need about 50 ps of hold on their inputs, and both their input and
 output paths have hundreds of ps of setup slack, so they are clocked up to 50

@@ -12,25 +12,27 @@ slack of SS and FF. Overflow is the global-route overflow, DRC the violation
 count after detailed routing, and area the instance area, macros included. The
 SRAM timing views are typical only, so every timing figure here is an estimate.
 
-=================  ========  ===============  ========  ========  =========  ========  ======  ==========
-Run                Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
-=================  ========  ===============  ========  ========  =========  ========  ======  ==========
-first_synthesis    6f156aa   synthesis, 32    -         -         -          -         -       27,222
-first_synthesis    6f156aa   synthesis, 16    -         -         -          -         -       26,617
-trial_placement    50a0714   placement        +3.3      0         -          -         -       27,527
-trial_placement    3e3c018   placement        +4.4      0         -          -         -       27,492
-clock_tree         9399254   clock tree       -124.5    -4.1      -98.6      -         -       -
-first_layout       9399254   repair on tree   +5.2      0         +8.4       -         -       -
-first_layout       9399254   global route     +5.3      0         +9.6       0         -       -
-first_layout       60b1943   detailed, 20%    -         -         -          -         -       -
-first_layout       d5b939d   detailed, 1st    -         -         -          -         65,712  -
-first_layout       ef83f6d   detailed, clean  -20.3     -0.03     -40.2      -         0       -
-first_layout       ef83f6d   ECO, Vt swap     +23.7     0         -2.9 func  -         0       -
-scan_order         scratch   repair on tree   +5.2      0         +4.5       -         -       -
-scan_order         scratch   global route     +4.8      0         +10.0      0         -       -
-second_pass        efac2c2   repair on tree   +4.0      0         +4.8       -         -       -
-second_pass        e6d1911   global route     +5.0      0         +5.8       0         -       -
-second_pass        e6d1911   detailed, clean  +5.3      0         -          -         0       -
-second_pass        e6d1911   ECO, own timing  +16.7     0         -10.1      -         0       -
-second_pass        e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
-=================  ========  ===============  ========  ========  =========  ========  ======  ==========
+===================  ========  ===============  ========  ========  =========  ========  ======  ==========
+Run                  Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
+===================  ========  ===============  ========  ========  =========  ========  ======  ==========
+first_synthesis      6f156aa   synthesis, 32    -         -         -          -         -       27,222
+first_synthesis      6f156aa   synthesis, 16    -         -         -          -         -       26,617
+trial_placement      50a0714   placement        +3.3      0         -          -         -       27,527
+trial_placement      3e3c018   placement        +4.4      0         -          -         -       27,492
+clock_tree           9399254   clock tree       -124.5    -4.1      -98.6      -         -       -
+first_layout         9399254   repair on tree   +5.2      0         +8.4       -         -       -
+first_layout         9399254   global route     +5.3      0         +9.6       0         -       -
+first_layout         60b1943   detailed, 20%    -         -         -          -         -       -
+first_layout         d5b939d   detailed, 1st    -         -         -          -         65,712  -
+first_layout         ef83f6d   detailed, clean  -20.3     -0.03     -40.2      -         0       -
+first_layout         ef83f6d   ECO, Vt swap     +23.7     0         -2.9 func  -         0       -
+scan_order           scratch   repair on tree   +5.2      0         +4.5       -         -       -
+scan_order           scratch   global route     +4.8      0         +10.0      0         -       -
+second_pass          efac2c2   repair on tree   +4.0      0         +4.8       -         -       -
+second_pass          e6d1911   global route     +5.0      0         +5.8       0         -       -
+second_pass          e6d1911   detailed, clean  +5.3      0         -          -         0       -
+second_pass          e6d1911   ECO, own timing  +16.7     0         -10.1      -         0       -
+second_pass          e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
+clock_tree_designed  c031d6d   placement        -18.4     -         -          -         -       -
+clock_tree_designed  c031d6d   clock tree       -36.9     -         -34.5 FF   -         -       -
+===================  ========  ===============  ========  ========  =========  ========  ======  ==========
