@@ -231,6 +231,33 @@ foreach iterm $registers {
   $iterm connect [dict get $register_nets $tap]
 }
 
+# A tap with more than six loads gets a second BUFx24 at its point, fed from
+# the same H net, which takes the gates east of the tap (one BUFx24 took
+# 42 ps and gave its gates 48 ps of slew with thirteen loads)
+set tap_limit 6
+foreach tap [dict keys $taps] {
+  set net [dict get $taps $tap]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+  }
+  if {[llength $loads] <= $tap_limit} continue
+  set first [$block findInst [$net getName]]
+  set input [[$first findITerm A] getNet]
+  lassign [$first getLocation] tap_x tap_y
+  set second [tree_cell [string range [$net getName] 9 end]_east BUFx24 $input $tap_x $tap_y]
+  foreach iterm $loads {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x > $tap_x} {
+      $iterm disconnect
+      $iterm connect $second
+    }
+  }
+  dict set taps $tap,east $second
+}
+
 dict for {tap net} $taps {
   set registers_here 0
   if {[dict exists $register_nets $tap]} {
