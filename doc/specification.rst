@@ -678,8 +678,9 @@ the clk pin and an inverter halfway to the core centre. From the root at the
 centre, an H-tree of INVx13 reaches a quarter of the core's width to either
 side, then a quarter of its height up and down, and each of those four nodes
 drives an H to the centres of the four cells of its quadrant. These sixteen
-cells (73.7 x 48.6 um) are the taps' regions, and each tap is a BUFx24. The
-distribution's cells stand at their computed points and are held there, and
+cells (73.7 x 48.6 um) are the taps' regions, and each tap is a BUFx24, with
+a second one for the gates east of it where a tap has more than six loads.
+The distribution's cells stand at their computed points and are held there, and
 its nets carry a rule of twice the width and spacing on M6 and M7.
 
 Each tap drives the clock gates of its region and one buffer for the
@@ -708,13 +709,13 @@ estimate the levels take:
    * - pin to the root's input, port buffer and trunk
      - 90
    * - H-tree and tap, root to tap output
-     - 145 to 155
+     - 145 to 160
    * - clock gate, or register buffer
      - 30 to 45, or 20
    * - local tree and leaf
      - 60 to 100
 
-The built tree reaches 367 ps with 75 ps of skew on this estimate, so
+The built tree reaches 367 ps with 71 ps of skew on this estimate, so
 insertion is still over its limit (run record *Clock tree, designed*).
 
 The macros need about 50 ps of hold on their inputs, and both their input and

@@ -33,6 +33,6 @@ second_pass          e6d1911   global route     +5.0      0         +5.8       0
 second_pass          e6d1911   detailed, clean  +5.3      0         -          -         0       -
 second_pass          e6d1911   ECO, own timing  +16.7     0         -10.1      -         0       -
 second_pass          e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
-clock_tree_designed  c031d6d   placement        -18.4     -         -          -         -       -
-clock_tree_designed  c031d6d   clock tree       -36.9     -         -34.5 FF   -         -       -
+clock_tree_designed  af17136   placement        -18.4     -         -          -         -       -
+clock_tree_designed  af17136   clock tree       -36.2     -         -49.7 FF   -         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========
