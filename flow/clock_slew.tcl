@@ -18,9 +18,9 @@ set block [ord::get_db_block]
 # Clock-pin slew. Sign-off holds every clock pin to 60 ps at TT on the
 # extracted wires; slews at SS are about 1.5 times those at TT (SS 29.8 ps
 # against TT 19.4 ps mean over the lanes' outputs at the floorplan), so a pin
-# read here at SS on estimated wires is held to 50 ps, for routed wires that
-# come out longer than the estimate. At 60 ps here, 76 pins of the second
-# layout still read up to 86.7 ps at TT after routing. The misses are mostly wire: a leaf
+# read here at SS on estimated wires is held to 50 ps, because the second
+# layout's routed wires left 76 pins at up to 86.7 ps at TT from a 60 ps
+# hold here. The misses are mostly wire: a leaf
 # buffer whose registers lie on both sides of a gap (a lane's outlying
 # posterior registers) gives its far pins 120 to 170 ps behind a driver
 # that switches in 34 ps. Such a leaf is split in two along its longer
