@@ -311,15 +311,21 @@ block starting from the identity. The model generates the table and checks that
 no entry is written while its value is still to be read. With d = 9 no extra
 entries are needed; a larger d would need 16 + ceil((d - 9) / 2).
 
+Each entry is eight registers behind a clock gate of its own (Clock gating), so
+it is clocked only when stage B writes it, three times in a visit of 192 cycles.
+
 Record memory timing
 --------------------
 
 Records for layer L+1 are read during layer L at odd layer cycles 1 + 2w (w = 0
-to 15), so the last arrives at cycle 33 and the prefetch buffer passes all 64 to
-the lanes' old record registers at the end of layer cycle 34, which is cycle 2 of
-layer L+1. For layer 0 these reads fall in the demap phase at t = 65 + 2w. The
-new records of layer L are written at layer cycles 38 + 2w. Rows 4w to 4w+3 are
-in word w. New positions skip the reads and load zero records.
+to 15). The prefetch buffer holds 16 words, and word w is written in place at
+the end of layer cycle 3 + 2w, when its data are in the wrapper's output
+register. The last arrives at cycle 33, and the lanes load all 64 records into
+their old record registers at the end of layer cycle 34, which is cycle 2 of
+layer L+1, one cycle before word 0 of the next layer is written. For layer 0
+these reads fall in the demap phase at t = 65 + 2w. The new records of layer L
+are written at layer cycles 38 + 2w. Rows 4w to 4w+3 are in word w. New
+positions skip the reads and load zero records.
 
 Demap phase
 -----------
@@ -484,7 +490,7 @@ Units
      - offset min-sum rows, Q store
    * - record path
      - ldpc_record_unit
-     - record prefetch, unpacking and packing
+     - record prefetch into 16 words written in place, unpacking and packing
    * - scheduler
      - ldpc_scheduler
      - window, steps, passes, phases, decoder addresses, port slot table
@@ -601,17 +607,118 @@ the chains. Scan is inserted after synthesis by the project's own odb stage
 crashes on ASAP7. SDFH has only QN, so chains invert. The scan ports stand in
 the RTL with scan_out tied low.
 
+Within a strip, a chain takes the registers of one clock tree tile together and,
+inside a tile, one gate's registers after another. A link between two tiles can
+then need hold repair, while a link inside a tile should not (Hold across clock
+branches).
+
 Clock gating
 ------------
 
-Coarse gates, one level deep, behind ldpc_clock_gate (an ICG cell with ENA and
-SE). Each gate's enable comes from its own pipeline's valid bits, from the first
-issue to the last memory write, and the synchronized reset forces every gate
-on. The phase alone is not enough, because the lanes' last writes drain into the
-next demap phase up to t = 37 and the demapper's last writes land at decode
-cycle 13. Gated groups: the demapper datapath, the shifters, each lane's logic
-and each lane's Q store. The bench asserts that no memory write issues while its
-source's gate is closed.
+Every clock gate is an ldpc_clock_gate (an ICG cell with ENA and SE), and no
+gate stands behind another. Each one is fed from the ungated local tree of its
+region (Clock tree). SE is driven from scan_en, so in shift every gate is
+open and the chains shift through every gated register. In capture, scan_en is
+low and each gate follows its functional enable, which comes from scanned
+registers. There are two kinds of gate.
+
+Group gates cover a pipeline. Each takes its enable from its own pipeline's
+valid bits, from the first issue to the last memory write, and the synchronized
+reset forces it on. The phase alone is not enough, because the lanes' last
+writes drain into the next demap phase up to t = 37 and the demapper's last
+writes land at decode cycle 13. The group gates are the demapper datapath, the
+shifters and each lane's logic. The bench asserts that no memory write issues
+while its source's gate is closed.
+
+Entry gates clock storage that is written once a layer and held in between. The
+registers of an entry are assigned on every edge of their gated clock, with no
+enable in the RTL, so synthesis puts no hold multiplexer in front of them and
+their D inputs come straight from the source below. An entry's enable is its
+write enable ANDed with the lane's own enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - One gate for each
+     - Gates
+     - Registers a gate
+     - D from
+     - ENA
+   * - Q store
+     - entry of a lane row
+     - 1,024
+     - 8
+     - q_value
+     - qstore_enable, stage B on row m, entry e selected
+   * - old records
+     - lane row
+     - 64
+     - 30
+     - the prefetch word of the lane group
+     - logic_enable and old_load
+   * - final records
+     - lane row
+     - 64
+     - 31
+     - ring[1]
+     - logic_enable, final capture, write stage on row m
+   * - prefetch buffer
+     - record of a word
+     - 64
+     - 30
+     - unpacked read data
+     - the word's select
+
+That is 1,216 entry gates over 14,016 registers, for either value of LANES. The
+running-minimum ring, the fourth record set, is written in every lane cycle and
+stays behind the lane's logic gate, which then clocks about 110 registers at 32
+lanes. A lane has no group gate for its Q store, so the RTL holds 1,250 gates
+in all: the entry gates, 32 lane gates, the shifters' and the demapper's.
+
+The prefetch buffer is 16 words written in place (Record memory timing) rather
+than a shift register. Shifted, every word would be clocked 16 times a layer,
+and every pair of neighbouring words would be a bare register-to-register path
+between two gates.
+
+The ICG's latch is open while CLK is low, so ENA must settle, with the cell's
+setup time, before the rising edge at the gate's CLK pin. That edge comes one
+gate level (35 to 50 ps at SS) ahead of the gate's registers and of the
+registers that drive its enable. Every entry enable is therefore formed next to
+its gate from registers on the ungated clock, through at most three levels of
+logic:
+
+* in the lane, from qstore_enable or logic_enable, b_row or a_row, and the
+  lane's own registered copies of the entry index and the final-capture strobe,
+  through a 4-to-16 decode and one AND;
+* in the record unit, from a one-hot word select register, with no logic after
+  it.
+
+The decoder sends the entry index and the final-capture strobe one cycle early
+and each lane registers them. A broadcast to 32 lanes has no place in front of
+a gate, because the entry index through six buffers was the first layout's
+worst setup path (-20.3 ps into a Q entry) even without the gate's lead.
+
+Entry gates do not take rst. The registers behind them have no reset and need
+none, because each entry is written before it is read in every layer. Every
+entry enable contains a register that rst clears (qstore_enable, logic_enable or
+the word select), so the entry gates close at the first clock edge of reset and
+stay closed until a decode job opens them. If reset arrives while an entry is
+being written, the enable registers still hold their values in the first cycle
+of rst and the entry takes that write. Its contents are lost with the rest of
+the core's state, and the next job writes the entry before reading it. Keeping
+rst off these gates also keeps 1,216 enable pins off the reset net, whose path
+into dec_valid is already one of the slowest.
+
+The hold multiplexer of a register and its inverter cost about 1.9 logic cells.
+The synthesis with inferred gates (run record *Clock gates from synthesis*)
+counted 31,709 fewer logic cells with 1,179 gates added over 17,569 registers,
+so 32,888 cells went. For the 14,016 registers here that is about 26,200 cells.
+Against it stand the 1,216 entry gates and about 300 cells of enable copies and
+decodes, and the 32 Q store gates go, so synthesis should count about 24,700
+fewer logic cells than the 152,543 of that run's base, about 127,800. This is an
+estimate scaled from that run, which also gated the output stage and the memory
+wrappers. No synthesis of this design has been run.
 
 Physical plan
 =============
@@ -630,18 +737,34 @@ edge so that rows beside it keep their taps, and has a 2 um halo.
 ::
 
    north: hclk hresetn ahb_* irq
-   +-------------------------------------------------------------+
-   | L (MY)  |            | P0 (MY) | shifters, | lanes 0-15 | C |
-   |         | input buf, +---------+ P regs    |            |   |
-   |- sym_*  | demapper   | demapper|           | scheduler, |---|
-   |  clk    |            | channel |           | AHB regs   |out|- dec_*
-   | S (MY)  |            | P1 (MY) |           | lanes 16-31|   |
-   +-------------------------------------------------------------+
+   +---------------------------------------------------------------------+
+   | L (MY)  |            | P0 (MY) | shifters, | lanes 0-3   | AHB   | C |
+   |         | input buf, +---------+ P regs    | lanes 4-7   | regs  |   |
+   |         | demapper   |         |           | lanes 8-11  |       |   |
+   |- sym_*  |            | demapper|           | lanes 12-15 | sched-|---|
+   |  clk    |            | channel |           | lanes 16-19 | uler  |out|- dec_*
+   |         |            |         |           | lanes 20-23 |       |   |
+   |         |            +---------+           | lanes 24-27 |       |   |
+   | S (MY)  |            | P1 (MY) |           | lanes 28-31 |       |   |
+   +---------------------------------------------------------------------+
    south: scan_* test_mode
 
 Pins: symbol input, clk and rst_n on the west edge, decoded output on the east
 edge, hclk, hresetn, AHB and irq on the north edge, test ports on the south
 edge.
+
+The 32 lanes form eight groups of four. Group g holds lanes 4g to 4g + 3 and the
+prefetch words g and g + 8, which carry exactly the records of those lanes'
+rows. The groups are placed as an ordered array, a column between the shifters
+and the east strip in which every group is a band of about 23 um, in group order
+from north to south and two bands to a row of clock tree tiles. Posterior data
+enter a band from the shifters on its west side and records from the record
+memory on its east side. Each band is a placement region, so that a group's
+registers stay together. In the placement that the tree tries started from (run
+record *Clock tree, own tries*), 25 of the 32 lanes had 8 to 62 registers 30 to
+116 um away from the rest, and those registers set the lanes' latest clock
+arrivals. The AHB registers and the scheduler sit in the east
+strip with the record memory and the output stage.
 
 Power grid
 ----------
@@ -655,30 +778,130 @@ strapped from M5. Static IR drop is limited to 2% per rail, with 4 mW for each
 Clock tree
 ----------
 
-The root is the clk pin on the west edge. The trunk runs to the core center and
-a balanced tree covers the flops, the clock gates and the five macro clock pins,
-which hang on the register tree rather than a separate macro tree. Clock buffers
-and gates are LVT or SLVT, and clock wire is estimated on M5. At SS the insertion
-delay must be at most 350 ps and the skew over all sinks, macros included, at
-most 80 ps, for hclk as well. The insertion budget per level is:
+clk is distributed by a tree of our own down to 16 tap points, one for each
+tile of a 4 by 4 array over the core, and the tree builder makes only the
+local trees below the taps:
+
+* A port buffer (BUFx16f, SLVT) held at the clk pin on the west edge drives the
+  trunk, about 140 um of M6, to the root buffer at the core centre.
+* From the root an H-tree of four levels reaches the tile centres. On a core of
+  about 280 x 185 um (scaled from the synthesis estimate in Clock gating) the
+  arms are 70, 46, 35 and 23 um, alternately on M6 (horizontal) and M7
+  (vertical), so every tap is 174 um of wire and five buffers from the root.
+  Trunk and tree use the clock non-default rule (double width and spacing).
+  Each buffer is placed at its computed point and sized for its two arms. A
+  point that falls on a macro or its halo moves to the nearest free site, and
+  the arms on both sides keep equal length.
+* Below its tap buffer each tile gets one level of the builder's buffers, whose
+  sinks are the tile's gates, leaf buffers and macro leaf buffers. A lane tile
+  has about 340 of them against an average of about 105, and gets larger
+  buffers (BUFx24).
+* Every register is one cell below the local tree: an entry gate, a copy of a
+  group gate, or a leaf buffer for ungated registers. Each drives at most 32
+  registers from the centre of their box and is sized to reach them in 35 to
+  50 ps at SS. The tree stage copies every group gate that has more than 32
+  registers, one copy per cluster with the group's enable and scan_en (four for
+  a lane's logic, 16 for the shifters, about 124 for the demapper), so the
+  layout holds about 1,480 gates. The builder never buffers below a gate.
+* Each macro clock pin has a leaf buffer of its own (BUFx12f, SLVT) on the local
+  tree of its tile, sized for the 25 fF pin. It reaches the pin in about 25 ps,
+  so the macros are clocked 10 to 25 ps ahead of the registers of their tile.
+
+With every gate at the same depth, the branches match by construction and the
+builder has no delay buffers to add. Its balancing put 84 to 145 ps of them
+ahead of the register tree in every tree built so far. A gate's CLK pin is also
+only one cell ahead of its registers, which leaves its enable nearly the whole
+cycle.
+
+At SS the insertion delay must be at most 350 ps and the skew over all sinks,
+macros included, at most 80 ps, for hclk as well. hclk keeps a builder tree of
+its own. Clock buffers and gates are LVT or SLVT, and the local trees are
+estimated on M5. The insertion budget per level, from the clk port, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Cells and wire
      - Budget (ps)
-   * - trunk, pin to core center
-     - 90
-   * - clock gate
+   * - trunk
+     - clk port, port buffer, 140 um of M6
+     - 55
+   * - tree
+     - root and four H-tree levels, five buffers and 174 um of M6 and M7
+     - 140
+   * - local tree
+     - one level of the builder's buffers
+     - 45
+   * - gate
+     - entry gate, group gate copy or leaf buffer
      - 50
-   * - tree below the gate
-     - 160
-   * - leaf buffer and wire
-     - 50
+   * - leaf
+     - wire from the gate to its registers
+     - 10
 
-The macros need about 50 ps of hold on their inputs, and both their input and
-output paths have hundreds of ps of setup slack, so they are clocked up to 50
-ps early within the skew budget where that costs less than hold buffers.
+That is 300 ps. In the tree tries of the run record *Clock tree, own tries* the
+port and a port buffer took 35.9 ps, and each buffer level that drove 20 to
+45 fF took 25 to 29 ps. The trunk adds about 11 ps of wire and a heavier load on
+the port buffer to the first figure, and the tree is five levels of 28 ps. The
+50 ps left below the cap covers the 5% OCV derate (15 ps) and the difference
+between estimated and routed wire.
+
+The skew budget is split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spread at SS (ps)
+   * - taps (matched H-tree)
+     - 15
+   * - local tree
+     - 15
+   * - gate level (cells of 35 to 50 ps)
+     - 15
+   * - leaf wire
+     - 5
+   * - every register (sum of the above)
+     - 50
+   * - macro clock pins ahead of the registers
+     - up to 30
+   * - every sink
+     - 80
+
+The macros' early clock gives their inputs part of the 50 ps of SRAM hold, and
+hold repair gives the rest.
+
+Hold across clock branches
+--------------------------
+
+Two registers on different branches can differ in clock arrival by up to 50 ps
+at SS. At FF the tree is faster: in the second layout (run record *Second pass*)
+the register nearest the mean arrival was clocked at 222.8 ps at FF, against a
+mean of 322.3 ps at SS in its sign-off run. The two figures come from different
+stages, so the ratio of about 0.7 is rough, and the 50 ps becomes about 35 ps.
+The gate level adds little to this, because an LVT gate falls to about half of
+its SS delay at FF and an SLVT leaf buffer to about 0.55, so a gated and an
+ungated register that match at SS stay within about 5 ps at FF. Inside one tile
+the taps' share drops out, which leaves 35 ps at SS and about 25 ps at FF.
+
+At FF an SDFH launches in about 35 ps at a light load and its D hold time is
+about -5 ps, so after the 8 ps of uncertainty a path with no logic at all holds
+against a capture clock up to about 32 ps later than its launch. Any path with
+a gate or more of logic is covered by that. Without the hold multiplexers, four
+kinds of path between branches have no logic at all:
+
+* q_value into the 32 Q entries of its lane,
+* ring[1] into the final records,
+* a prefetch word into the old records of its group,
+* scan links.
+
+The first three stay inside a lane group. Inside one tile they hold with about
+7 ps to spare, and q_value's load of 32 D pins slows its launch and adds to
+that. A bare path between two tiles, where a group's band reaches into a second
+tile column or a scan chain moves on to the next tile (Scan), can see the full
+35 ps. The flow's hold repair buffers such paths, as it does the paths between
+branches in the current tree.
 
 Vt plan
 -------
@@ -714,7 +937,8 @@ Budgets
    * - scan ports in functional mode
      - the budget of the link on their clock (400 ps on clk, 1.25 ns on hclk)
    * - clock tree
-     - insertion <= 350 ps, skew <= 80 ps at SS
+     - insertion <= 350 ps and skew <= 80 ps at SS over every register and
+       macro clock pin, split by level in Clock tree
    * - Vt mix
      - SLVT <= 35%, RVT >= 30% of placed cells
    * - IR drop
