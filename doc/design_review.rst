@@ -4,7 +4,11 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan
 alone, by working concrete cases through it. A second review of the revised plan
-added four cases. Each finding below gives the case that fails, how the design
+added four cases. The change to entry clock gates and a clock tree of our own
+(specification sections Q store, Record memory timing, Clock gating, Clock tree
+and Hold across clock branches) was reviewed the same way. Its findings are
+CG-1 to CG-4, and CG-5 to CG-10 are the cases it worked through that hold,
+kept with their figures. Each finding below gives the case that fails, how the design
 now handles it (the specification and the interface document hold the details)
 and what checks it. Cycle numbers are those of the specification, at d = 9.
 
@@ -186,3 +190,107 @@ those that compare every decoded word with the reference model. A cover marked
        the one that slot k of layer L+1 takes in the same cycle, so 16 entries
        per row suffice (Q store).
      - Q-entry lifetime check in model/gen_tables.py; the bit-exact runs.
+   * - CG-1
+     - A bare register-to-register path was taken to hold against 32 ps of late
+       capture clock at FF, from a D hold time of -5 ps. The SEQ Liberty at FF
+       gives the SDFHx1 +3 to +7 ps of hold on a falling D (+7 to +8 ps on SI)
+       and a CLK to QN of 27 to 28 ps (SLVT), 32 to 34 ps (LVT) or 40 to 44 ps
+       (RVT) at 1.2 fF, so such a path tolerates 17 to 23 ps (LVT launch) or
+       12 to 16 ps (SLVT). With the plan's 25 ps of spread inside a tile at FF
+       and about 5 ps of OCV, ring[1] into the final records (1,984 D pins),
+       prefetch words into the old records (1,920) and scan links to the next
+       gate (about 1,700) miss by 7 to 13 ps.
+     - serious
+     - Figures corrected. Each lane hangs on one local buffer of its own (its
+       logic-gate copies and 36 entry gates, about 40 CLK pins, about 47 ps
+       with a BUFx24), so the bare paths inside a lane see only the gate-level
+       spread, about 8 ps at FF plus 2 ps of OCV. The prefetch-to-old-record
+       paths and the scan links are left to hold repair, budgeted at about
+       3,600 buffers (Hold across clock branches, Clock tree).
+     - Hold at FF in signoff's slack check after the tree stage (not built
+       yet).
+   * - CG-2
+     - The gate level was budgeted at 35 to 50 ps, but ldpc_clock_gate fixed
+       every gate at ICGx2 (LVT): about 33 ps for an 8-register Q entry and 67
+       to 78 ps for 28 to 32 registers. ICGx5 (LVT) still takes 47 to 54 ps
+       there.
+     - serious
+     - ldpc_clock_gate takes the number of registers it drives (REGISTERS) and
+       instantiates ICGx1 (LVT, 42 to 43 ps) for at most 8 and ICGx5 (SLVT, 41
+       to 44 ps) for more. Each gate copy of the tree stage drives at most 32
+       (Clock gating).
+     - Gate cells counted in the synthesized netlist (not run yet); gate delays
+       at SS after the tree stage (not built yet).
+   * - CG-3
+     - A lane tile's tap buffer drives about 11 local buffers (about 48 fF,
+       about 40 ps with a BUFx16f in SLVT), where a macro tile's drives 8 to
+       13 fF (23 to 24 ps). That is 16 to 17 ps of spread at the taps against
+       their 15 ps share of the skew.
+     - minor
+     - Each tap buffer is sized for its own tile's local-tree load, so that
+       the 16 tap delays match to within 5 ps (Clock tree).
+     - Tap arrivals from the insertion and skew script after the tree stage
+       (not built yet).
+   * - CG-4
+     - Core reset still said that every core flop resets, which the entries
+       without reset contradict.
+     - minor
+     - Core reset and the unit conventions now say which registers have no
+       reset.
+     - The four-state reset simulation (no control output unknown after
+       reset).
+   * - CG-5
+     - An entry gate sees the clock edge one gate level ahead of its
+       registers, so its ENA must settle earlier than a D pin would. ENA comes
+       from lane registers on the ungated clock through a 4-to-16 decode and
+       one AND, or straight from a word select register, with about +600 ps of
+       setup at SS. An ENA formed in cycle N passes the edge that ends cycle
+       N, the same edge at which the RTL's write took effect, and
+       qstore_enable equals min_valid cycle for cycle.
+     - holds
+     - None needed.
+     - Clock-gating setup at the gates' ENA pins at SS; the bit-exact bench
+       runs.
+   * - CG-6
+     - In scan shift, a gate held closed by its functional enable would cut
+       its registers out of the chains. SE is driven from scan_en, so every
+       gate is open and all 14,016 entry registers shift. Nothing relies on a
+       closed gate in capture.
+     - holds
+     - None needed.
+     - Scan shift simulation through every chain on the placed netlist.
+   * - CG-7
+     - Reset can arrive while an entry is being written. The enable registers
+       clear at the end of the first reset cycle, so the entry takes the write
+       in progress, a valid value. ENA changes only after a rising edge, while
+       the gate's latch is closed, so the gated clock does not glitch. Every
+       entry is written before it is read in the next job.
+     - holds
+     - None needed.
+     - +test=core_reset and +test=both_resets with reset in mid-traffic; the
+       four-state reset simulation.
+   * - CG-8
+     - The tree of our own with the gates as sized: insertion about 309 ps at
+       SS (325 ps with the 5% OCV derate) against 350 ps, and skew about 67 ps
+       over all sinks against 80 ps.
+     - holds
+     - None needed.
+     - Insertion and skew script after the tree stage (not built yet).
+   * - CG-9
+     - A path from an entry register to a register on the ungated or a lane's
+       logic clock could be bare too. Every one passes logic: the Q read
+       multiplexer into q_write, the record multiplexers into the old message
+       and the write-back, and the packing multiplexer into the record memory
+       write.
+     - holds
+     - None needed.
+     - Hold at FF in signoff's slack check after the tree stage (not built
+       yet).
+   * - CG-10
+     - Cell count: 1,216 entry gates over 14,016 registers save about 24,750
+       cells, for about 127,800 logic cells at synthesis. Hold buffers and the
+       240 to 480 buffers of the prefetch input bus come at layout and are
+       not counted.
+     - holds
+     - None needed.
+     - Synthesis of the changed RTL and signoff's size check (not run yet).

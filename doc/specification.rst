@@ -533,8 +533,11 @@ Clocks, resets, modes and test
 Core reset
 ----------
 
-rst_n is sampled by a two-flop synchronizer on clk, for both edges, and every
-core flop resets synchronously from the synchronizer's output. sym_ready and
+rst_n is sampled by a two-flop synchronizer on clk, for both edges, and the
+core's control flops reset synchronously from the synchronizer's output. The
+datapath and storage registers that are always written before they are read
+have no reset: the lanes' pipeline registers, Q entries and record sets, and the
+prefetch buffer (Clock gating). sym_ready and
 dec_valid are forced low from that synchronized reset, so they change only on a
 clk edge and the logic behind them keeps working until they have fallen. A
 transfer offered in the two or three cycles between rst_n falling and the
@@ -608,9 +611,10 @@ crashes on ASAP7. SDFH has only QN, so chains invert. The scan ports stand in
 the RTL with scan_out tied low.
 
 Within a strip, a chain takes the registers of one clock tree tile together and,
-inside a tile, one gate's registers after another. A link between two tiles can
-then need hold repair, while a link inside a tile should not (Hold across clock
-branches).
+inside a tile, one gate's registers after another. A link that moves on to the
+next gate's registers, inside a tile or between tiles, is a path with no logic
+between two clock branches and is left to hold repair (about 1,700 links, Hold
+across clock branches).
 
 Clock gating
 ------------
@@ -676,6 +680,37 @@ stays behind the lane's logic gate, which then clocks about 110 registers at 32
 lanes. A lane has no group gate for its Q store, so the RTL holds 1,250 gates
 in all: the entry gates, 32 lane gates, the shifters' and the demapper's.
 
+Every gate must reach its registers in about the same time, or the gate level
+eats the skew and hold budgets (Clock tree). One cell cannot do that for 8 and
+for 32 registers: the ICGx2 (LVT) takes about 33 ps at SS for a Q entry and 67
+to 78 ps for 28 to 32 registers, and even ICGx5 (LVT) takes 47 to 54 ps for the
+larger loads. ldpc_clock_gate therefore takes the number of registers that the
+gate drives as a parameter (REGISTERS) and picks the cell from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Cell
+     - Delay at SS (ps)
+   * - Q entry
+     - 8
+     - ICGx1_ASAP7_75t_L
+     - 42 to 43
+   * - old record, final record, prefetch record
+     - 30 or 31
+     - ICGx5_ASAP7_75t_SL
+     - 41 to 44
+   * - group gate copy (lane logic, shifters, demapper)
+     - at most 32
+     - ICGx5_ASAP7_75t_SL
+     - 41 to 44
+
+A gate of at most 8 registers is an ICGx1 (LVT), any other an ICGx5 (SLVT).
+The delays are read from the kit's SEQ Liberty at SS with the registers' clock
+pins and a short leaf wire as load.
+
 The prefetch buffer is 16 words written in place (Record memory timing) rather
 than a shift register. Shifted, every word would be clocked 16 times a layer,
 and every pair of neighbouring words would be a bare register-to-register path
@@ -715,10 +750,13 @@ The synthesis with inferred gates (run record *Clock gates from synthesis*)
 counted 31,709 fewer logic cells with 1,179 gates added over 17,569 registers,
 so 32,888 cells went. For the 14,016 registers here that is about 26,200 cells.
 Against it stand the 1,216 entry gates and about 300 cells of enable copies and
-decodes, and the 32 Q store gates go, so synthesis should count about 24,700
+decodes, and the 32 Q store gates go, so synthesis should count about 24,750
 fewer logic cells than the 152,543 of that run's base, about 127,800. This is an
 estimate scaled from that run, which also gated the output stage and the memory
-wrappers. No synthesis of this design has been run.
+wrappers. It leaves out two costs that come with layout: the hold buffers of
+the bare paths between gates (Hold across clock branches), and the 240 to 480
+buffers that the prefetch input bus needs to reach all 16 words. No synthesis
+of this design has been run.
 
 Physical plan
 =============
@@ -792,14 +830,25 @@ local trees below the taps:
   Each buffer is placed at its computed point and sized for its two arms. A
   point that falls on a macro or its halo moves to the nearest free site, and
   the arms on both sides keep equal length.
-* Below its tap buffer each tile gets one level of the builder's buffers, whose
-  sinks are the tile's gates, leaf buffers and macro leaf buffers. A lane tile
-  has about 340 of them against an average of about 105, and gets larger
-  buffers (BUFx24).
+* The tap buffers at the tile centres are sized for their own tile's
+  local-tree load instead. A lane tile's tap drives about 11 local buffers
+  (about 48 fF) and a macro tile's 8 to 13 fF. One BUFx16f (SLVT) for both
+  would take about 40 ps in the lane tile and 23 to 24 ps in the macro tile,
+  16 to 17 ps apart against the taps' 15 ps share of the skew. Each tap buffer
+  is chosen from the SS Liberty for its load so that the 16 tap delays match to
+  within 5 ps.
+* Below its tap buffer each tile gets one level of local buffers, whose sinks
+  are the tile's gates, leaf buffers and macro leaf buffers. In a lane tile the
+  tree stage places this level itself: each lane gets one BUFx24 (SLVT) that
+  drives exactly its logic-gate copies and its 36 entry gates, about 40 CLK
+  pins, in about 47 ps at SS. Two gates of one lane then share everything but
+  the gate level, which the bare paths inside a lane need (Hold across clock
+  branches). Elsewhere the builder makes this level.
 * Every register is one cell below the local tree: an entry gate, a copy of a
   group gate, or a leaf buffer for ungated registers. Each drives at most 32
   registers from the centre of their box and is sized to reach them in 35 to
-  50 ps at SS. The tree stage copies every group gate that has more than 32
+  50 ps at SS (41 to 44 ps for the gate cells of Clock gating). The tree stage
+  copies every group gate that has more than 32
   registers, one copy per cluster with the group's enable and scan_en (four for
   a lane's logic, 16 for the shifters, about 124 for the demapper), so the
   layout holds about 1,480 gates. The builder never buffers below a gate.
@@ -831,8 +880,8 @@ estimated on M5. The insertion budget per level, from the clk port, is:
      - root and four H-tree levels, five buffers and 174 um of M6 and M7
      - 140
    * - local tree
-     - one level of the builder's buffers
-     - 45
+     - one level of local buffers (a lane's own BUFx24 at about 47 ps)
+     - 50
    * - gate
      - entry gate, group gate copy or leaf buffer
      - 50
@@ -840,11 +889,11 @@ estimated on M5. The insertion budget per level, from the clk port, is:
      - wire from the gate to its registers
      - 10
 
-That is 300 ps. In the tree tries of the run record *Clock tree, own tries* the
+That is 305 ps. In the tree tries of the run record *Clock tree, own tries* the
 port and a port buffer took 35.9 ps, and each buffer level that drove 20 to
 45 fF took 25 to 29 ps. The trunk adds about 11 ps of wire and a heavier load on
 the port buffer to the first figure, and the tree is five levels of 28 ps. The
-50 ps left below the cap covers the 5% OCV derate (15 ps) and the difference
+45 ps left below the cap covers the 5% OCV derate (15 ps) and the difference
 between estimated and routed wire.
 
 The skew budget is split as follows:
@@ -858,7 +907,7 @@ The skew budget is split as follows:
      - 15
    * - local tree
      - 15
-   * - gate level (cells of 35 to 50 ps)
+   * - gate level (cells of 41 to 44 ps, Clock gating)
      - 15
    * - leaf wire
      - 5
@@ -885,23 +934,45 @@ its SS delay at FF and an SLVT leaf buffer to about 0.55, so a gated and an
 ungated register that match at SS stay within about 5 ps at FF. Inside one tile
 the taps' share drops out, which leaves 35 ps at SS and about 25 ps at FF.
 
-At FF an SDFH launches in about 35 ps at a light load and its D hold time is
-about -5 ps, so after the 8 ps of uncertainty a path with no logic at all holds
-against a capture clock up to about 32 ps later than its launch. Any path with
-a gate or more of logic is covered by that. Without the hold multiplexers, four
-kinds of path between branches have no logic at all:
+A path with no logic at all holds when the capture clock is late by less than
+the launch register's clock-to-Q, less the capture register's hold time and the
+8 ps of hold uncertainty. At FF the SDFHx1 has a hold time of about +3 to +7 ps
+for a falling D and +7 to +8 ps on SI. Its CLK to QN (falling, at 1.2 fF) takes
+27 to 28 ps in SLVT, 32 to 34 ps in LVT and 40 to 44 ps in RVT. A bare path
+from an LVT register therefore tolerates 17 to 23 ps of late capture clock and
+one from an SLVT register only 12 to 16 ps. Any path with a gate or more of
+logic is covered by the spread below. Without the hold multiplexers, four kinds
+of path between branches have no logic at all:
 
-* q_value into the 32 Q entries of its lane,
-* ring[1] into the final records,
-* a prefetch word into the old records of its group,
-* scan links.
+.. list-table::
+   :header-rows: 1
 
-The first three stay inside a lane group. Inside one tile they hold with about
-7 ps to spare, and q_value's load of 32 D pins slows its launch and adds to
-that. A bare path between two tiles, where a group's band reaches into a second
-tile column or a scan chain moves on to the next tile (Scan), can see the full
-35 ps. The flow's hold repair buffers such paths, as it does the paths between
-branches in the current tree.
+   * - Path
+     - D pins
+     - Clock branches
+   * - q_value into the Q entries of its lane
+     - 8,192
+     - lane logic gate to entry gate, one lane buffer
+   * - ring[1] into the final records
+     - 1,984
+     - lane logic gate to entry gate, one lane buffer
+   * - a prefetch word into the old records of its group
+     - 1,920
+     - record unit gate to entry gate
+   * - scan links that move on to the next gate
+     - about 1,700
+     - any two gates of a tile, or of two tiles
+
+Inside one tile the spread is about 25 ps at FF, and the clock that two
+registers do not share adds about 5 ps of OCV. A bare path between two of the
+tile's local buffers would miss by 7 to 13 ps. Because every lane hangs on one
+local buffer of its own (Clock tree), the first two kinds run between two gates
+below that buffer and differ only by the gate-level spread, about 8 ps at FF
+plus 2 ps of OCV, under the 17 ps that an LVT launch tolerates and the 12 ps
+of an SLVT one. The last two kinds cross
+local buffers, and the flow's hold repair buffers them, up to about 3,600
+buffers (one on each D pin and scan link) on top of the repair of the paths
+between branches that the current tree needs.
 
 Vt plan
 -------
@@ -924,6 +995,8 @@ Budgets
      - WNS >= 0 at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode
    * - hold
      - >= 0 at SS and FF, 8 ps uncertainty
+   * - hold repair on bare paths between gates
+     - about 3,600 buffers (Hold across clock branches)
    * - macro to flop
      - 218 ps clock-to-output x 1.1 derate leaves 650 ps of the period
    * - symbol input, decoded output
@@ -952,8 +1025,9 @@ Unit interfaces
 Conventions
 -----------
 
-rst is the core's synchronized reset, active high, and every core flop except
-the synchronizers resets synchronously from it. A memory request made in cycle
+rst is the core's synchronized reset, active high. Every control flop of the
+core resets synchronously from it, and the registers listed under Core reset
+have no reset. A memory request made in cycle
 x (req_valid, req_we, req_addr, req_wdata) is registered by the SRAM wrapper at
 the end of x, so x + 1 is its issue cycle, and read data is in the wrapper's
 output register from x + 3 until the next read's data replaces it. Requests of
