@@ -638,7 +638,10 @@ Entry gates clock storage that is written once a layer and held in between. The
 registers of an entry are assigned on every edge of their gated clock, with no
 enable in the RTL, so synthesis puts no hold multiplexer in front of them and
 their D inputs come straight from the source below. An entry's enable is its
-write enable ANDed with the lane's own enable.
+write enable ANDed with the lane's own enable. Because an open entry gate is
+itself a write, the decoder asserts for every lane and for the record unit that
+each entry gate is open in exactly the cycles in which the schedule writes the
+entry, as its own stage counters place those writes.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +730,9 @@ logic:
   lane's own registered copies of the entry index and the final-capture strobe,
   through a 4-to-16 decode and one AND;
 * in the record unit, from a one-hot word select register, with no logic after
-  it.
+  it. The decoder passes the word index along with the read's valid bit, and
+  the record unit registers the select for the cycle in which the word's data
+  are in the wrapper's output register.
 
 The decoder sends the entry index and the final-capture strobe one cycle early
 and each lane registers them. A broadcast to 32 lanes has no place in front of
@@ -1108,3 +1113,4 @@ asserts that no read of any unit issues to a pending word. That is the layer
 hazard check of every pending write (DR-2) and also covers the demapper's
 feedback. The demapper asserts its 16-cycle feedback bound, and the decoder and
 demapper assert that no write request is made while their clock gate is closed.
+The decoder also checks every entry gate against its schedule (Clock gating).

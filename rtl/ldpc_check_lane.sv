@@ -3,7 +3,8 @@
 // (running minimum and Q store write). The running minimum of each row circulates in a ring of
 // ROWS registers, so every update is one cycle of logic with no mux in its loop. After a row's
 // last slot its final record is held while the write-back adds R_new to the stored Q values,
-// one row a cycle, into a chain that presents all rows of a word together.
+// one row a cycle, into a chain that presents all rows of a word together. The Q entries and
+// the record sets have a clock gate each and no enable, so they are clocked only when written.
 module ldpc_check_lane
   import ldpc_tables_pkg::*;
 #(
@@ -22,11 +23,10 @@ module ldpc_check_lane
   input  logic [3:0]                         pre_slot,
   input  logic [15:0]                        pre_slot_onehot,
   input  logic                               ring_init,
-  input  logic                               min_valid,
   input  logic                               min_take,
   input  logic [3:0]                         min_slot,
-  input  logic [$clog2(Q_ENTRIES)-1:0]       min_entry,
-  input  logic                               wb_first,
+  input  logic [$clog2(Q_ENTRIES)-1:0]       min_entry_next,
+  input  logic                               wb_first_next,
   input  logic [3:0]                         wb_slot,
   input  logic [15:0]                        wb_slot_onehot,
   input  logic [$clog2(Q_ENTRIES)-1:0]       wb_entry,
@@ -37,6 +37,7 @@ module ldpc_check_lane
 
   localparam int ROWS = 64 / LANES;
   localparam int ROW_BITS = $clog2(ROWS);
+  localparam int ENTRY_BITS = $clog2(Q_ENTRIES);
 
   // Records use the memory layout (min1 in bits 4 to 0, min2 in 9 to 5, idx in 13 to 10 and
   // sign j in bit 14 + j). The ring and the final records keep the sign parity in bit 30. Old
@@ -55,10 +56,9 @@ module ldpc_check_lane
     return value[7:0];
   endfunction
 
-  // Clock gates
+  // Lane gate
   logic qstore_enable;
   logic lane_clk;
-  logic qstore_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,13 +75,6 @@ module ldpc_check_lane
     .enable      (logic_enable | rst),
     .test_enable (scan_en),
     .gclk        (lane_clk)
-  );
-
-  ldpc_clock_gate u_qstore_gate (
-    .clk         (clk),
-    .enable      (qstore_enable | rst),
-    .test_enable (scan_en),
-    .gclk        (qstore_clk)
   );
 
   // Row of each stage
@@ -104,14 +97,42 @@ module ldpc_check_lane
     end
   end
 
+  // Entry and capture strobe, copied here so that no broadcast net feeds an entry gate
+  logic [ENTRY_BITS-1:0] min_entry;
+  logic                  wb_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      min_entry <= '0;
+      wb_first <= 1'b0;
+    end else begin
+      min_entry <= min_entry_next;
+      wb_first <= wb_first_next;
+    end
+  end
+
   // The datapath registers below have no reset: each is loaded before it is used in a layer.
 
   // Old records
   logic [ROWS-1:0][29:0] old_record;
+  logic                  old_enable;
 
-  always_ff @(posedge lane_clk) begin
-    if (old_load) begin
-      old_record <= old_record_in;
+  assign old_enable = logic_enable & old_load;
+
+  for (genvar m = 0; m < ROWS; m++) begin : g_old
+    logic old_clk;
+
+    ldpc_clock_gate #(
+      .REGISTERS (30)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (old_enable),
+      .test_enable (scan_en),
+      .gclk        (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+      old_record[m] <= old_record_in[m];
     end
   end
 
@@ -194,27 +215,52 @@ module ldpc_check_lane
     end
   end
 
-  // Q store
+  // Q store, one gate an entry. qstore_enable is high exactly in the cycles of stage B.
   logic [ROWS-1:0][Q_ENTRIES-1:0][7:0] q_store;
+  logic [ROWS-1:0][Q_ENTRIES-1:0]      q_entry_enable;
 
   for (genvar m = 0; m < ROWS; m++) begin : g_q_row
     for (genvar e = 0; e < Q_ENTRIES; e++) begin : g_q_entry
-      always_ff @(posedge qstore_clk) begin
-        if (min_valid && b_row == ROW_BITS'(m) && min_entry == $clog2(Q_ENTRIES)'(e)) begin
-          q_store[m][e] <= q_value;
-        end
+      logic entry_clk;
+
+      assign q_entry_enable[m][e] = qstore_enable && b_row == ROW_BITS'(m) &&
+                                    min_entry == ENTRY_BITS'(e);
+
+      ldpc_clock_gate #(
+        .REGISTERS (8)
+      ) u_gate (
+        .clk         (clk),
+        .enable      (q_entry_enable[m][e]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        q_store[m][e] <= q_value;
       end
     end
   end
 
   // Final records. ring[1] holds a row's final state in the cycle after its last update.
   logic [ROWS-1:0][30:0] final_state;
+  logic [ROWS-1:0]       final_enable;
 
   for (genvar m = 0; m < ROWS; m++) begin : g_final
-    always_ff @(posedge lane_clk) begin
-      if (wb_first && a_row == ROW_BITS'(m)) begin
-        final_state[m] <= ring[1];
-      end
+    logic final_clk;
+
+    assign final_enable[m] = logic_enable && wb_first && a_row == ROW_BITS'(m);
+
+    ldpc_clock_gate #(
+      .REGISTERS (31)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (final_enable[m]),
+      .test_enable (scan_en),
+      .gclk        (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+      final_state[m] <= ring[1];
     end
 
     assign final_record[m] = final_state[m][29:0];

@@ -71,7 +71,8 @@ module ldpc_decoder
   localparam int STAGE_DECODE = 7;       // decode cycle, record reads for layer l + 1 at 2w
   localparam int STAGE_STORE = 8;        // record write request at 16R + 5 + 2w
   localparam int STAGE_COLUMN = 9;       // hd_col at Rj + 1 to Rj + R, hd_block one cycle later
-  localparam int STAGES = 10;
+  localparam int STAGE_CAPTURE = 10;     // final record capture strobe, a cycle ahead of the lanes
+  localparam int STAGES = 11;
 
   function automatic int stage_offset(input int stage);
     case (stage)
@@ -84,6 +85,7 @@ module ldpc_decoder
       STAGE_FETCH_FIRST: return -32;
       STAGE_DECODE: return 0;
       STAGE_STORE: return LAYER_CYCLES + 5;
+      STAGE_CAPTURE: return LAYER_CYCLES + 2;
       default: return 1;
     endcase
   endfunction
@@ -274,18 +276,22 @@ module ldpc_decoder
     end
   end
 
-  // Stage A: the ring of running minima restarts before slot 0 of each layer
-  count_t ring_time;
-  logic   ring_init;
+  // Stage A: the ring of running minima restarts before slot 0 of each layer. The Q entry of
+  // stage B goes out from here, a cycle early, and each lane registers it.
+  count_t                ring_time;
+  logic                  ring_init;
+  logic [ENTRY_BITS-1:0] min_entry_next;
 
   assign ring_time = stage_time[STAGE_RING];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_init <= 1'b0;
+      min_entry_next <= '0;
     end else begin
       ring_init <= live_next && in_layers(ring_time) &&
                    ring_time[LAYER_BITS-1:ROW_BITS] == 4'd0;
+      min_entry_next <= entry_of(ring_time[LAYER_BITS +: 2], ring_time[LAYER_BITS-1:ROW_BITS]);
     end
   end
 
@@ -294,10 +300,8 @@ module ldpc_decoder
   logic [1:0]            min_layer;
   logic [3:0]            min_slot_next;
   logic                  min_live;
-  logic                  min_valid;
   logic                  min_take;
   logic [3:0]            min_slot;
-  logic [ENTRY_BITS-1:0] min_entry;
 
   assign min_time = stage_time[STAGE_MIN];
   assign min_layer = min_time[LAYER_BITS +: 2];
@@ -306,41 +310,41 @@ module ldpc_decoder
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      min_valid <= 1'b0;
       min_take <= 1'b0;
       min_slot <= '0;
-      min_entry <= '0;
     end else begin
-      min_valid <= min_live;
       min_take <= min_live && !(job_first && b1_of(min_layer, min_slot_next));
       min_slot <= min_slot_next;
-      min_entry <= entry_of(min_layer, min_slot_next);
     end
   end
 
-  // Write preparation: R_new and the Q value of write k, and the final record capture at k = 0
+  // Write preparation: R_new and the Q value of write k, and the final record capture at k = 0,
+  // whose strobe goes out a cycle early for the lanes to register
   count_t                prepare_time;
+  count_t                capture_time;
   logic [1:0]            prepare_layer;
   logic [3:0]            prepare_write;
   logic [3:0]            prepare_slot;
-  logic                  wb_first;
+  logic                  wb_first_next;
   logic [3:0]            wb_slot;
   logic [15:0]           wb_slot_onehot;
   logic [ENTRY_BITS-1:0] wb_entry;
 
   assign prepare_time = stage_time[STAGE_PREPARE];
+  assign capture_time = stage_time[STAGE_CAPTURE];
   assign prepare_layer = prepare_time[LAYER_BITS +: 2];
   assign prepare_write = prepare_time[LAYER_BITS-1:ROW_BITS];
   assign prepare_slot = write_slot_of(prepare_layer, prepare_write);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_first <= 1'b0;
+      wb_first_next <= 1'b0;
       wb_slot <= '0;
       wb_slot_onehot <= '0;
       wb_entry <= '0;
     end else begin
-      wb_first <= live_next && in_layers(prepare_time) && prepare_write == 4'd0;
+      wb_first_next <= live_next && in_layers(capture_time) &&
+                       capture_time[LAYER_BITS-1:ROW_BITS] == 4'd0;
       wb_slot <= prepare_slot;
       wb_slot_onehot <= 16'(1) << prepare_slot;
       wb_entry <= entry_of(prepare_layer, prepare_slot);
@@ -388,10 +392,12 @@ module ldpc_decoder
   logic       fetch_next;
   logic [1:0] fetch_layer;
   logic [3:0] fetch_word;
-  logic       fetch_token;
-  logic [2:0] fetch_delay;
-  logic       record_read_valid;
-  logic [7:0] record_read_addr;
+  logic            fetch_token;
+  logic [3:0]      fetch_token_word;
+  logic [1:0]      fetch_delay;
+  logic [1:0][3:0] fetch_delay_word;
+  logic            record_read_valid;
+  logic [7:0]      record_read_addr;
 
   assign fetch_first_time = stage_time[STAGE_FETCH_FIRST];
   assign fetch_time = stage_time[STAGE_DECODE];
@@ -407,12 +413,16 @@ module ldpc_decoder
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_token <= 1'b0;
+      fetch_token_word <= '0;
       fetch_delay <= '0;
+      fetch_delay_word <= '0;
       record_read_valid <= 1'b0;
       record_read_addr <= '0;
     end else begin
       fetch_token <= fetch_next;
-      fetch_delay <= {fetch_delay[1:0], fetch_token};
+      fetch_token_word <= fetch_word;
+      fetch_delay <= {fetch_delay[0], fetch_token};
+      fetch_delay_word <= {fetch_delay_word[0], fetch_token_word};
       record_read_valid <= fetch_next && !fresh_now;
       if (fetch_next && !fresh_now) begin
         record_read_addr <= record_base_now + {2'b00, fetch_layer, fetch_word};
@@ -527,11 +537,10 @@ module ldpc_decoder
       .pre_slot           (pre_slot),
       .pre_slot_onehot    (pre_slot_onehot),
       .ring_init          (ring_init),
-      .min_valid          (min_valid),
       .min_take           (min_take),
       .min_slot           (min_slot),
-      .min_entry          (min_entry),
-      .wb_first           (wb_first),
+      .min_entry_next     (min_entry_next),
+      .wb_first_next      (wb_first_next),
       .wb_slot            (wb_slot),
       .wb_slot_onehot     (wb_slot_onehot),
       .wb_entry           (wb_entry),
@@ -559,7 +568,10 @@ module ldpc_decoder
 
   ldpc_record_unit u_record_unit (
     .clk            (clk),
-    .prefetch_shift (fetch_delay[2]),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .prefetch_valid (fetch_delay[1]),
+    .prefetch_word  (fetch_delay_word[1]),
     .prefetch_zero  (job_fresh),
     .rec_rdata      (rec_rdata),
     .old_record     (old_record),
@@ -581,6 +593,53 @@ module ldpc_decoder
   assign rec_req_wdata = record_write_data;
 
 `ifndef SYNTHESIS
+  // Writes into gated storage, derived again from the stage counters. A stage's count in this
+  // cycle, less one, is its time in the previous cycle whenever the job is active.
+  count_t                         expected_min_time;
+  count_t                         expected_prepare_time;
+  count_t                         expected_shift_time;
+  count_t                         expected_first_time;
+  count_t                         expected_fetch_time;
+  logic                           expected_min_valid;
+  logic                           expected_capture;
+  logic                           expected_old_load;
+  logic                           expected_first;
+  logic                           expected_later;
+  logic [ROWS-1:0][Q_ENTRIES-1:0] expected_q_entry;
+  logic [ROWS-1:0]                expected_final;
+  logic [15:0]                    expected_word;
+
+  assign expected_min_time = stage_count[STAGE_MIN] - count_t'(1);
+  assign expected_min_valid = active && in_layers(expected_min_time);
+  assign expected_q_entry = expected_min_valid ?
+      (ROWS * Q_ENTRIES)'(1) << {expected_min_time[ROW_BITS-1:0],
+                                 entry_of(expected_min_time[LAYER_BITS +: 2],
+                                          expected_min_time[LAYER_BITS-1:ROW_BITS])} : '0;
+
+  // The lanes capture a cycle after the write stage's time, from their copy of the strobe
+  assign expected_prepare_time = stage_count[STAGE_PREPARE] - count_t'(1);
+  assign expected_capture = active && in_layers(expected_prepare_time) &&
+                            expected_prepare_time[LAYER_BITS-1:ROW_BITS] == 4'd0;
+  assign expected_final = expected_capture ?
+      ROWS'(1) << expected_prepare_time[ROW_BITS-1:0] : '0;
+
+  assign expected_shift_time = stage_count[STAGE_SHIFT] - count_t'(1);
+  assign expected_old_load = active && in_layers(expected_shift_time) &&
+                             expected_shift_time[LAYER_BITS-1:0] == '0;
+
+  // Word data reach the wrapper's register four cycles after the read is decided
+  assign expected_first_time = stage_count[STAGE_FETCH_FIRST] - count_t'(4);
+  assign expected_fetch_time = stage_count[STAGE_DECODE] - count_t'(4);
+  assign expected_first = !expected_first_time[COUNT_BITS-1] &&
+                          expected_first_time < count_t'(32) && !expected_first_time[0];
+  assign expected_later = !expected_fetch_time[COUNT_BITS-1] &&
+                          expected_fetch_time < count_t'(2 * LAYER_CYCLES) &&
+                          (expected_fetch_time[LAYER_BITS-1:0] >> 5) == '0 &&
+                          !expected_fetch_time[0];
+  assign expected_word = !active ? '0 :
+                         expected_first ? 16'(1) << expected_first_time[4:1] :
+                         expected_later ? 16'(1) << expected_fetch_time[4:1] : '0;
+
   logic shifter_gate_open;
   logic lanes_gate_open;
 
@@ -593,12 +652,27 @@ module ldpc_decoder
         else $error("posterior write request while its clock gate is closed");
       assert (!(rec_req_valid && rec_req_we) || lanes_gate_open)
         else $error("record write request while the lane clock gate is closed");
+      assert (u_record_unit.word_select == expected_word)
+        else $error("prefetch record gates differ from the arriving words");
       assert (!(read_valid && write_valid))
         else $error("posterior read and write request in one cycle");
       assert (!(record_read_valid && record_write_valid))
         else $error("record read and write request in one cycle");
       assert (!(decode_start && active))
         else $error("decode_start while a decode job is running");
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_check
+    always @(posedge clk) begin
+      if (!rst) begin
+        assert (g_lane[i].u_lane.q_entry_enable == expected_q_entry)
+          else $error("lane %0d: Q entry gates differ from the stage B writes", i);
+        assert (g_lane[i].u_lane.final_enable == expected_final)
+          else $error("lane %0d: final record gates differ from the captures", i);
+        assert (g_lane[i].u_lane.old_enable == expected_old_load)
+          else $error("lane %0d: old record gates differ from the loads", i);
+      end
     end
   end
 `endif

@@ -1,10 +1,13 @@
-// Check record prefetch, unpacking and packing. Record words of the next layer are shifted into
-// the prefetch buffer as they arrive, already in the form the lanes use for R_old (min1 and
-// min2 reduced by the offset, parity folded into the signs). Final records are packed four to a
-// word for the record memory write request.
+// Check record prefetch, unpacking and packing. Each record word of the next layer is written
+// in place into its own word of the prefetch buffer as it arrives, already in the form the lanes
+// use for R_old (min1 and min2 reduced by the offset, parity folded into the signs). Final
+// records are packed four to a word for the record memory write request.
 module ldpc_record_unit (
   input  logic              clk,
-  input  logic              prefetch_shift,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              prefetch_valid,
+  input  logic [3:0]        prefetch_word,
   input  logic              prefetch_zero,
   input  logic [127:0]      rec_rdata,
   output logic [63:0][29:0] old_record,
@@ -35,21 +38,38 @@ module ldpc_record_unit (
     end
   end
 
-  // Prefetch buffer. Words enter at position 15 and move down one place a shift, so after 16
-  // shifts word w sits at position w. No reset is needed, because a job shifts in all 16 words
-  // before the lanes load them.
-  logic [15:0][3:0][29:0] buffer;
+  // Word select, high in the cycle in which the word's data are in the wrapper's register
+  logic [15:0] word_select;
 
   always_ff @(posedge clk) begin
-    if (prefetch_shift) begin
-      buffer[15] <= incoming;
+    if (rst) begin
+      word_select <= '0;
+    end else if (prefetch_valid) begin
+      word_select <= 16'(1) << prefetch_word;
+    end else begin
+      word_select <= '0;
     end
   end
 
-  for (genvar w = 0; w < 15; w++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (prefetch_shift) begin
-        buffer[w] <= buffer[w + 1];
+  // Prefetch buffer, one gate a record. No reset is needed, because a job writes all 16 words
+  // before the lanes load them.
+  logic [15:0][3:0][29:0] buffer;
+
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    for (genvar i = 0; i < 4; i++) begin : g_record
+      logic record_clk;
+
+      ldpc_clock_gate #(
+        .REGISTERS (30)
+      ) u_gate (
+        .clk         (clk),
+        .enable      (word_select[w]),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        buffer[w][i] <= incoming[i];
       end
     end
   end

@@ -132,6 +132,15 @@ The RTL is frozen at commit b4dd5a7, whose RTL is unchanged since 64eb97d. The 4
 198.72 um (59,406 um2) and a core of 294.6 x 194.4 um. Later RTL changes need
 a reason from a report, a review or a failing test.
 
+One change has been made after the freeze: the lanes' Q store and the record
+sets are clocked per entry. The reason is a review finding. These registers
+were clocked in every cycle and held by recirculation multiplexers, about
+32,000 logic cells, 12% of the die and most of the storage's clock power, and
+the requirements ask for clock gating. Each Q entry, old record, final record
+and prefetch record now sits behind a clock gate of its own with no multiplexer
+in front of its registers (specification, Clock gating), and the prefetch
+buffer is written in place instead of shifted.
+
 ## Sign-off
 
 `make signoff` rebuilds the flow from a clean checkout to GDS
