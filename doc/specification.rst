@@ -639,9 +639,11 @@ registers of an entry are assigned on every edge of their gated clock, with no
 enable in the RTL, so synthesis puts no hold multiplexer in front of them and
 their D inputs come straight from the source below. An entry's enable is its
 write enable ANDed with the lane's own enable. Because an open entry gate is
-itself a write, the decoder asserts for every lane and for the record unit that
-each entry gate is open in exactly the cycles in which the schedule writes the
-entry, as its own stage counters place those writes.
+itself a write, the decoder checks the entry gates against the writes that its
+own stage counters place. Every record gate, in every lane and in the record
+unit, must be open in exactly the cycles in which its record is written. For
+the Q entries the check reads the enable, row and entry index at the input of
+each lane's decode.
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +762,9 @@ fewer logic cells than the 152,543 of that run's base, about 127,800. This is an
 estimate scaled from that run, which also gated the output stage and the memory
 wrappers. It leaves out two costs that come with layout: the hold buffers of
 the bare paths between gates (Hold across clock branches), and the 240 to 480
-buffers that the prefetch input bus needs to reach all 16 words. No synthesis
-of this design has been run.
+buffers that the prefetch input bus needs to reach all 16 words. The synthesis
+of the changed RTL (run record *Entry clock gates*) counted 125,929 logic
+cells, with 1,024 ICGx1 (LVT) and 226 ICGx5 (SLVT) gates.
 
 Physical plan
 =============

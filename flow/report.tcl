@@ -73,6 +73,13 @@ foreach group {clk hclk {path delay}} {
 section "Worst hold paths" {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
 }
+# Clocks are ideal here, so a gate's lead of one cell over its registers is
+# not in these slacks and has to come out of them
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+section "Clock gate enables" {
+  report_checks -path_delay max -to $gate_enables -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -to $gate_enables -fields {fanout cap slew} -digits 1
+}
 section "Limits" {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -596,6 +596,7 @@ module ldpc_decoder
   // Writes into gated storage, derived again from the stage counters. A stage's count in this
   // cycle, less one, is its time in the previous cycle whenever the job is active.
   count_t                         expected_min_time;
+  logic [ENTRY_BITS-1:0]          expected_min_entry;
   count_t                         expected_prepare_time;
   count_t                         expected_shift_time;
   count_t                         expected_first_time;
@@ -605,16 +606,13 @@ module ldpc_decoder
   logic                           expected_old_load;
   logic                           expected_first;
   logic                           expected_later;
-  logic [ROWS-1:0][Q_ENTRIES-1:0] expected_q_entry;
   logic [ROWS-1:0]                expected_final;
   logic [15:0]                    expected_word;
 
   assign expected_min_time = stage_count[STAGE_MIN] - count_t'(1);
   assign expected_min_valid = active && in_layers(expected_min_time);
-  assign expected_q_entry = expected_min_valid ?
-      (ROWS * Q_ENTRIES)'(1) << {expected_min_time[ROW_BITS-1:0],
-                                 entry_of(expected_min_time[LAYER_BITS +: 2],
-                                          expected_min_time[LAYER_BITS-1:ROW_BITS])} : '0;
+  assign expected_min_entry = entry_of(expected_min_time[LAYER_BITS +: 2],
+                                      expected_min_time[LAYER_BITS-1:ROW_BITS]);
 
   // The lanes capture a cycle after the write stage's time, from their copy of the strobe
   assign expected_prepare_time = stage_count[STAGE_PREPARE] - count_t'(1);
@@ -666,7 +664,12 @@ module ldpc_decoder
   for (genvar i = 0; i < LANES; i++) begin : g_lane_check
     always @(posedge clk) begin
       if (!rst) begin
-        assert (g_lane[i].u_lane.q_entry_enable == expected_q_entry)
+        // The Q entry gates are checked at the decode's inputs: reading all 32 decoded
+        // enables of every lane made the bench take about 70% longer.
+        assert (g_lane[i].u_lane.qstore_enable == expected_min_valid &&
+                (!expected_min_valid ||
+                 {g_lane[i].u_lane.b_row, g_lane[i].u_lane.min_entry} ==
+                 {expected_min_time[ROW_BITS-1:0], expected_min_entry}))
           else $error("lane %0d: Q entry gates differ from the stage B writes", i);
         assert (g_lane[i].u_lane.final_enable == expected_final)
           else $error("lane %0d: final record gates differ from the captures", i);
