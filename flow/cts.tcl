@@ -101,16 +101,16 @@ proc tap_of {x y} {
   return $column,$row
 }
 
-# Clock gates
-# A gate's registers are grouped by tap region. A group of fewer than
+# Group gates
+# A group gate's registers are grouped by tap region. A group of fewer than
 # gate_group registers joins the group nearest to it, and a group of more
 # than gate_group_max is halved along the longer side of its box until none
 # is. Every further group gets a copy of the gate with the same enables, so
 # that each gated tree is about as small as a lane's (the demapper's 3,963
 # registers came 50 ps after the lanes on one gate, the shifters' 512 about
-# 50 ps after them on one region's gate). Each gate is placed at the centre
-# of its registers and clocked from the tap of its region, one level below
-# the tap. Gates take the SLVT flavour of their size, like the clock buffers.
+# 50 ps after them on one region's gate). Each copy is placed at the centre
+# of its registers and clocked from the tap of its region, and the builder
+# makes the tree below it.
 set gate_group 40
 set gate_group_max 300
 proc centre_of {iterms} {
@@ -141,15 +141,10 @@ proc halves {iterms limit} {
   return [concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit] [halves [lrange $sorted $half end] $limit]]
 }
 
-set gate_nets {}
-set gate_copies 0
-foreach gate $gates {
-  regsub {_ASAP7_75t_\w+$} [[$gate getMaster] getName] {} size
-  $gate swapMaster [clock_cell $size]
-  set output [[$gate findITerm GCLK] getNet]
+proc region_groups {iterms} {
+  global gate_group
   set groups {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
+  foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend groups [tap_of $x $y] $iterm
   }
@@ -163,8 +158,7 @@ foreach gate $gates {
     }
   }
   if {![dict size $kept]} {
-    set kept [dict create all [concat {*}[dict values $groups]]]
-    set small {}
+    return [list $iterms]
   }
   foreach members $small {
     lassign [centre_of $members] x y
@@ -180,11 +174,40 @@ foreach gate $gates {
     }
     dict set kept $nearest [concat [dict get $kept $nearest] $members]
   }
+  return [dict values $kept]
+}
 
-  set parts {}
-  dict for {tap members} $kept {
-    lappend parts {*}[halves $members $gate_group_max]
+# Entry gates and lane gates
+# A gate of at most entry_registers registers drives them itself, from the
+# centre of their box, with the cell that the RTL chose for their number,
+# and the builder never buffers below it. A lane's logic gate is copied once
+# for every 32 of its registers. The gates of a lane hang on buffers of the
+# lane's own, fed from one tap, so that the bare paths between two of its
+# gates share the tree down to the tap. Entry gates outside the lanes (the
+# record unit's prefetch words) hang on buffers of their tap region.
+set entry_registers 32
+set gate_nets {}
+set gate_copies 0
+set local_loads {}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend members $iterm
+    }
   }
+  set lane ""
+  regexp {g_lane\\?\[(\d+)\\?\]} [$gate getName] -> lane
+  if {$lane ne "" || [llength $members] <= $entry_registers} {
+    set parts [halves $members $entry_registers]
+  } else {
+    set parts {}
+    foreach group [region_groups $members] {
+      lappend parts {*}[halves $group $gate_group_max]
+    }
+  }
+
   set first 1
   foreach members $parts {
     lassign [centre_of $members] x y
@@ -210,30 +233,70 @@ foreach gate $gates {
     $cell setPlacementStatus PLACED
     set clock_pin [$cell findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [dict get $taps [tap_of $x $y]]
-    lappend gate_nets [$net getName]
+    if {$lane ne ""} {
+      dict lappend local_loads lane_$lane $clock_pin
+    } elseif {[llength $parts] == 1 && [llength $members] <= $entry_registers} {
+      dict lappend local_loads gates_[string map {, _} [tap_of $x $y]] $clock_pin
+    } else {
+      $clock_pin connect [dict get $taps [tap_of $x $y]]
+      lappend gate_nets [$net getName]
+    }
   }
 }
 puts "[llength $gates] clock gates, $gate_copies copies"
 
+# Local buffers at the centre of their gates, fed from the tap of that point.
+# A BUFx24 takes at most 20 gates: a gate's CLK pin is 2.2 fF, and a lane's 40
+# on one buffer saw 70 to 85 ps of slew at SS. A lane's two buffers share
+# the tap net and match within a few ps.
+set local_gates 20
+dict for {label pins} $local_loads {
+  set parts [halves $pins $local_gates]
+  set index 0
+  foreach part $parts {
+    lassign [centre_of $part] x y
+    set name $label
+    if {[llength $parts] > 1} {
+      set name ${label}_$index
+    }
+    set net [tree_cell $name BUFx24 [dict get $taps [tap_of $x $y]] $x $y]
+    foreach iterm $part {
+      $iterm connect $net
+    }
+    puts "clk_tree_$name: [llength $part] gates"
+    incr index
+  }
+}
+
 # Registers
-# The ungated registers of a tap's region hang on a buffer of their own
-# beside the tap, in parallel with the region's gates.
-set register_nets {}
+# The ungated registers of a tap's region are halved along the longer side
+# of their box until no group has more than gate_group_max, like the group
+# gates, and each group hangs on a buffer of its own at its centre, in
+# parallel with the region's gates. Under one buffer for up to 934 registers
+# the builder's trees were the latest sinks (282.7 to 350.9 ps).
+set register_groups {}
 foreach iterm $registers {
   lassign [[$iterm getInst] getLocation] x y
-  set tap [tap_of $x $y]
-  if {![dict exists $register_nets $tap]} {
-    lassign [dict get $tap_points $tap] tap_x tap_y
-    dict set register_nets $tap [tree_cell regs_[string map {, _} $tap] BUFx12f [dict get $taps $tap] $tap_x $tap_y]
+  dict lappend register_groups [tap_of $x $y] $iterm
+}
+set register_nets {}
+dict for {tap members} $register_groups {
+  set index 0
+  foreach part [halves $members $gate_group_max] {
+    lassign [centre_of $part] x y
+    set net [tree_cell regs_[string map {, _} $tap]_$index BUFx12f [dict get $taps $tap] $x $y]
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict lappend register_nets $tap $net
+    incr index
   }
-  $iterm disconnect
-  $iterm connect [dict get $register_nets $tap]
 }
 
 # A tap with more than six loads gets a second BUFx24 at its point, fed from
-# the same H net, which takes the gates east of the tap (one BUFx24 took
-# 42 ps and gave its gates 48 ps of slew with thirteen loads)
+# the same H net, which takes the gates and local buffers east of the tap
+# (one BUFx24 took 42 ps and gave its gates 48 ps of slew with thirteen loads)
 set tap_limit 6
 foreach tap [dict keys $taps] {
   set net [dict get $taps $tap]
@@ -246,14 +309,19 @@ foreach tap [dict keys $taps] {
   set first [$block findInst [$net getName]]
   set input [[$first findITerm A] getNet]
   lassign [$first getLocation] tap_x tap_y
-  set second [tree_cell [string range [$net getName] 9 end]_east BUFx24 $input $tap_x $tap_y]
+  set east {}
   foreach iterm $loads {
-    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[string match clk_tree_regs_* [[$iterm getInst] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     if {$x > $tap_x} {
-      $iterm disconnect
-      $iterm connect $second
+      lappend east $iterm
     }
+  }
+  if {![llength $east]} continue
+  set second [tree_cell [string range [$net getName] 9 end]_east BUFx24 $input $tap_x $tap_y]
+  foreach iterm $east {
+    $iterm disconnect
+    $iterm connect $second
   }
   dict set taps $tap,east $second
 }
@@ -261,7 +329,9 @@ foreach tap [dict keys $taps] {
 dict for {tap net} $taps {
   set registers_here 0
   if {[dict exists $register_nets $tap]} {
-    set registers_here [expr {[llength [[dict get $register_nets $tap] getITerms]] - 1}]
+    foreach register_net [dict get $register_nets $tap] {
+      incr registers_here [expr {[llength [$register_net getITerms]] - 1}]
+    }
   }
   puts "tap $tap: $registers_here registers, [expr {[llength [$net getITerms]] - 1}] loads"
 }
@@ -279,7 +349,7 @@ foreach inst [$block getInsts] {
 }
 
 # Local trees, in one call
-set listed [concat [lmap net [dict values $register_nets] {$net getName}] $gate_nets hclk]
+set listed [concat [lmap net [concat {*}[dict values $register_nets]] {$net getName}] $gate_nets hclk]
 clock_tree_synthesis \
   -clk_nets [join $listed] \
   -root_buf BUFx12f_ASAP7_75t_SL \
@@ -327,20 +397,21 @@ proc tree_nets {net} {
 # leaf buffer and of the same size, so that it sits at the leaves' level
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] ok px py
-  set net [dict get $register_nets [tap_of $px $py]]
   set best ""
   set best_distance 1e30
-  foreach pair [tree_nets $net] {
-    lassign $pair feed buffer
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $px) + abs($by - $py)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $pair
+  foreach net [dict get $register_nets [tap_of $px $py]] {
+    foreach pair [tree_nets $net] {
+      lassign $pair feed buffer
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $px) + abs($by - $py)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $pair
+      }
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer below [$net getName] for [[$iterm getInst] getName]"
+    error "no register leaf buffer in the region of [[$iterm getInst] getName]"
   }
   lassign $best feed leaf_buffer
   set master [$leaf_buffer getMaster]
