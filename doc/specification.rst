@@ -856,7 +856,6 @@ Below the taps the tree looks as follows:
   box until no group has more than 300, and each group hangs on a BUFx12f
   at its centre. Under one buffer for up to 934 registers, the builder's
   trees were the latest sinks.
-
 * Every entry gate, and every copy of a lane's logic gate, stands at the
   centre of its registers and drives them itself, with the cell that
   ldpc_clock_gate chose for them (Clock gating). The builder never buffers
@@ -883,8 +882,10 @@ Below the taps the tree looks as follows:
   same net as that leaf.
 
 The 1,250 gates of the RTL become 1,373 in this way. Clock buffers are
-SLVT, gates keep the cell of the RTL unless the tree stage's slew rounds
-size them up, and clock wire is estimated on M5.
+SLVT, and gates keep the cell of the RTL unless the tree stage's slew rounds
+size them up. Those rounds take every Q entry gate from ICGx1 to ICGx2
+(LVT), because eight registers behind an ICGx1 see more than 50 ps of slew
+at SS. Clock wire is estimated on M5.
 
 At SS the insertion delay must be at most 350 ps and the skew over all
 sinks, macros included, at most 80 ps, for hclk as well. hclk keeps a
@@ -900,10 +901,10 @@ tree with entry gates*) are:
      - Built (ps)
    * - trunk: port buffer, trunk inverter and wire to the root's input
      - 55
-     - 101 (to the root's output)
-   * - H-tree and tap, root to tap output
+     - 83
+   * - H-tree and tap, root's input to tap output
      - 140
-     - 123 to 137
+     - 141 to 155
    * - local buffer (lane, prefetch region) or register buffer
      - 50
      - 30 to 42 (lane), 17 to 24 (register)

@@ -35,4 +35,5 @@ second_pass          e6d1911   ECO, own timing  +16.7     0         -10.1      -
 second_pass          e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
 clock_tree_designed  af17136   placement        -18.4     -         -          -         -       -
 clock_tree_designed  af17136   clock tree       -36.2     -         -49.7 FF   -         -       -
+clock_tree_gated     c4223e4   clock tree       -137.5    -         -47.0 FF   -         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========
