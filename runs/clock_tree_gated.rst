@@ -174,7 +174,10 @@ estimate, so any loss from estimate to routed wire would take it over. The
 one structural gain that is left is the wire of the trunk and H-tree, 28 to
 40 ps if those nets are routed on M6 and M7 as their rule intends. That
 needs a routed check: a global route with the flow's settings, and the
-extracted tree at sign-off.
+extracted tree at sign-off. Note that the technology LEF allows only
+widths of 0.032, 0.16, 0.288 um and up on M6 and M7 (LEF58_WIDTHTABLE), so
+the rule's 0.064 um may not survive detailed routing and sign-off's DRC, and
+the double-width figure rests on it.
 
 Setup before repair reads -137.5 ps at the enable of a shifter gate copy
 (``u_decoder/u_shifter_gate/g_large.u_cell_26/ENA``). The shifter gate's
