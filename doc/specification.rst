@@ -311,15 +311,21 @@ block starting from the identity. The model generates the table and checks that
 no entry is written while its value is still to be read. With d = 9 no extra
 entries are needed; a larger d would need 16 + ceil((d - 9) / 2).
 
+Each entry is eight registers behind a clock gate of its own (Clock gating), so
+it is clocked only when stage B writes it, three times in a visit of 192 cycles.
+
 Record memory timing
 --------------------
 
 Records for layer L+1 are read during layer L at odd layer cycles 1 + 2w (w = 0
-to 15), so the last arrives at cycle 33 and the prefetch buffer passes all 64 to
-the lanes' old record registers at the end of layer cycle 34, which is cycle 2 of
-layer L+1. For layer 0 these reads fall in the demap phase at t = 65 + 2w. The
-new records of layer L are written at layer cycles 38 + 2w. Rows 4w to 4w+3 are
-in word w. New positions skip the reads and load zero records.
+to 15). The prefetch buffer holds 16 words, and word w is written in place at
+the end of layer cycle 3 + 2w, when its data are in the wrapper's output
+register. The last arrives at cycle 33, and the lanes load all 64 records into
+their old record registers at the end of layer cycle 34, which is cycle 2 of
+layer L+1, one cycle before word 0 of the next layer is written. For layer 0
+these reads fall in the demap phase at t = 65 + 2w. The new records of layer L
+are written at layer cycles 38 + 2w. Rows 4w to 4w+3 are in word w. New
+positions skip the reads and load zero records.
 
 Demap phase
 -----------
@@ -484,7 +490,7 @@ Units
      - offset min-sum rows, Q store
    * - record path
      - ldpc_record_unit
-     - record prefetch, unpacking and packing
+     - record prefetch into 16 words written in place, unpacking and packing
    * - scheduler
      - ldpc_scheduler
      - window, steps, passes, phases, decoder addresses, port slot table
@@ -541,8 +547,11 @@ Clocks, resets, modes and test
 Core reset
 ----------
 
-rst_n is sampled by a two-flop synchronizer on clk, for both edges, and every
-core flop resets synchronously from the synchronizer's output. sym_ready and
+rst_n is sampled by a two-flop synchronizer on clk, for both edges, and the
+core's control flops reset synchronously from the synchronizer's output. The
+datapath and storage registers that are always written before they are read
+have no reset: the lanes' pipeline registers, Q entries and record sets, and the
+prefetch buffer (Clock gating). sym_ready and
 dec_valid are forced low from that synchronized reset, so they change only on a
 clk edge and the logic behind them keeps working until they have fallen. A
 transfer offered in the two or three cycles between rst_n falling and the
@@ -615,19 +624,167 @@ the chains. Scan is inserted after synthesis by the project's own odb stage
 crashes on ASAP7. SDFH has only QN, so chains invert. The scan ports stand in
 the RTL with scan_out tied low.
 
+Within a strip, a chain takes the registers of one clock tree tile together and,
+inside a tile, one gate's registers after another. A link that moves on to the
+next gate's registers, inside a tile or between tiles, is a path with no logic
+between two clock branches and is left to hold repair (about 1,700 links, Hold
+across clock branches).
+
 Clock gating
 ------------
 
-Coarse gates, one level deep, behind ldpc_clock_gate (an ICG cell with ENA and
-SE). Each gate's enable comes from its own pipeline's valid bits, from the first
-issue to the last memory write, and the synchronized reset forces every gate
-on. The phase alone is not enough, because the lanes' last writes drain into the
-next demap phase up to t = 37 and the demapper's last writes land at decode
-cycle 13. Gated groups: the demapper datapath, the shifters, each lane's logic
-and each lane's Q store. The bench asserts that no memory write issues while its
-source's gate is closed, and a monitor bound into the demapper
+Every clock gate is an ldpc_clock_gate (an ICG cell with ENA and SE), and no
+gate stands behind another. Each one is fed from the ungated local tree of its
+region (Clock tree). SE is driven from scan_en, so in shift every gate is
+open and the chains shift through every gated register. In capture, scan_en is
+low and each gate follows its functional enable, which comes from scanned
+registers. There are two kinds of gate.
+
+Group gates cover a pipeline. Each takes its enable from its own pipeline's
+valid bits, from the first issue to the last memory write, and the synchronized
+reset forces it on. The phase alone is not enough, because the lanes' last
+writes drain into the next demap phase up to t = 37 and the demapper's last
+writes land at decode cycle 13. The group gates are the demapper datapath, the
+shifters and each lane's logic. The bench asserts that no memory write issues
+while its source's gate is closed, and a monitor bound into the demapper
 (``scripts/gate_window.sh``) fails when the demapper's gate is open while the
 demapper is idle.
+
+Entry gates clock storage that is written once a layer and held in between. The
+registers of an entry are assigned on every edge of their gated clock, with no
+enable in the RTL, so synthesis puts no hold multiplexer in front of them and
+their D inputs come straight from the source below. An entry's enable is its
+write enable ANDed with the lane's own enable. Because an open entry gate is
+itself a write, the decoder checks the entry gates against the writes that its
+own stage counters place. Every record gate, in every lane and in the record
+unit, must be open in exactly the cycles in which its record is written. For
+the Q entries the check reads the enable, row and entry index at the input of
+each lane's decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - One gate for each
+     - Gates
+     - Registers a gate
+     - D from
+     - ENA
+   * - Q store
+     - entry of a lane row
+     - 1,024
+     - 8
+     - q_value
+     - qstore_enable, stage B on row m, entry e selected
+   * - old records
+     - lane row
+     - 64
+     - 30
+     - the prefetch word of the lane group
+     - logic_enable and old_load
+   * - final records
+     - lane row
+     - 64
+     - 31
+     - ring[1]
+     - logic_enable, final capture, write stage on row m
+   * - prefetch buffer
+     - record of a word
+     - 64
+     - 30
+     - unpacked read data
+     - the word's select
+
+That is 1,216 entry gates over 14,016 registers, for either value of LANES. The
+running-minimum ring, the fourth record set, is written in every lane cycle and
+stays behind the lane's logic gate, which then clocks about 110 registers at 32
+lanes. A lane has no group gate for its Q store, so the RTL holds 1,250 gates
+in all: the entry gates, 32 lane gates, the shifters' and the demapper's.
+
+Every gate must reach its registers in about the same time, or the gate level
+eats the skew and hold budgets (Clock tree). One cell cannot do that for 8 and
+for 32 registers: the ICGx2 (LVT) takes about 33 ps at SS for a Q entry and 67
+to 78 ps for 28 to 32 registers, and even ICGx5 (LVT) takes 47 to 54 ps for the
+larger loads. ldpc_clock_gate therefore takes the number of registers that the
+gate drives as a parameter (REGISTERS) and picks the cell from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Cell
+     - Delay at SS (ps)
+   * - Q entry
+     - 8
+     - ICGx1_ASAP7_75t_L
+     - 42 to 43
+   * - old record, final record, prefetch record
+     - 30 or 31
+     - ICGx5_ASAP7_75t_SL
+     - 41 to 44
+   * - copy of a lane's logic gate
+     - at most 32
+     - ICGx5_ASAP7_75t_SL
+     - 41 to 44
+   * - copy of the shifters' or the demapper's gate
+     - 40 to 300, with the builder's tree below
+     - ICGx5_ASAP7_75t_SL
+     - -
+
+A gate of at most 8 registers is an ICGx1 (LVT), any other an ICGx5 (SLVT).
+The delays are read from the kit's SEQ Liberty at SS with the registers' clock
+pins and a short leaf wire as load.
+
+The prefetch buffer is 16 words written in place (Record memory timing) rather
+than a shift register. Shifted, every word would be clocked 16 times a layer,
+and every pair of neighbouring words would be a bare register-to-register path
+between two gates.
+
+The ICG's latch is open while CLK is low, so ENA must settle, with the cell's
+setup time, before the rising edge at the gate's CLK pin. That edge comes one
+gate level (35 to 50 ps at SS) ahead of the gate's registers and of the
+registers that drive its enable. Every entry enable is therefore formed next to
+its gate from registers on the ungated clock, through at most three levels of
+logic:
+
+* in the lane, from qstore_enable or logic_enable, b_row or a_row, and the
+  lane's own registered copies of the entry index and the final-capture strobe,
+  through a 4-to-16 decode and one AND;
+* in the record unit, from a one-hot word select register, with no logic after
+  it. The decoder passes the word index along with the read's valid bit, and
+  the record unit registers the select for the cycle in which the word's data
+  are in the wrapper's output register.
+
+The decoder sends the entry index and the final-capture strobe one cycle early
+and each lane registers them. A broadcast to 32 lanes has no place in front of
+a gate, because the entry index through six buffers was the first layout's
+worst setup path (-20.3 ps into a Q entry) even without the gate's lead.
+
+Entry gates do not take rst. The registers behind them have no reset and need
+none, because each entry is written before it is read in every layer. Every
+entry enable contains a register that rst clears (qstore_enable, logic_enable or
+the word select), so the entry gates close at the first clock edge of reset and
+stay closed until a decode job opens them. If reset arrives while an entry is
+being written, the enable registers still hold their values in the first cycle
+of rst and the entry takes that write. Its contents are lost with the rest of
+the core's state, and the next job writes the entry before reading it. Keeping
+rst off these gates also keeps 1,216 enable pins off the reset net, whose path
+into dec_valid is already one of the slowest.
+
+The hold multiplexer of a register and its inverter cost about 1.9 logic cells.
+The synthesis with inferred gates (run record *Clock gates from synthesis*)
+counted 31,709 fewer logic cells with 1,179 gates added over 17,569 registers,
+so 32,888 cells went. For the 14,016 registers here that is about 26,200 cells.
+Against it stand the 1,216 entry gates and about 300 cells of enable copies and
+decodes, and the 32 Q store gates go, so synthesis should count about 24,750
+fewer logic cells than the 152,543 of that run's base, about 127,800. This is an
+estimate scaled from that run, which also gated the output stage and the memory
+wrappers. It leaves out two costs that come with layout: the hold buffers of
+the bare paths between gates (Hold across clock branches), and the 240 to 480
+buffers that the prefetch input bus needs to reach all 16 words. The synthesis
+of the changed RTL (run record *Entry clock gates*) counted 125,929 logic
+cells, with 1,024 ICGx1 (LVT) and 226 ICGx5 (SLVT) gates.
 
 Physical plan
 =============
@@ -646,13 +803,16 @@ edge so that rows beside it keep their taps, and has a 2 um halo.
 ::
 
    north: hclk hresetn ahb_* irq
-   +-------------------------------------------------------------+
-   | L (MY)  |            | P0 (MY) | shifters, | lanes 0-15 | C |
-   |         | input buf, +---------+ P regs    |            |   |
-   |- sym_*  | demapper   | demapper|           | scheduler, |---|
-   |  clk    |            | channel |           | AHB regs   |out|- dec_*
-   | S (MY)  |            | P1 (MY) |           | lanes 16-31|   |
-   +-------------------------------------------------------------+
+   +---------------------------------------------------------------------+
+   | L (MY)  |            | P0 (MY) | shifters, | lanes 0-3   | AHB   | C |
+   |         | input buf, +---------+ P regs    | lanes 4-7   | regs  |   |
+   |         | demapper   |         |           | lanes 8-11  |       |   |
+   |- sym_*  |            | demapper|           | lanes 12-15 | sched-|---|
+   |  clk    |            | channel |           | lanes 16-19 | uler  |out|- dec_*
+   |         |            |         |           | lanes 20-23 |       |   |
+   |         |            +---------+           | lanes 24-27 |       |   |
+   | S (MY)  |            | P1 (MY) |           | lanes 28-31 |       |   |
+   +---------------------------------------------------------------------+
    south: scan_* test_mode
 
 Pins: symbol input, clk and rst_n on the west edge, decoded output on the east
@@ -660,17 +820,22 @@ edge, hclk, hresetn, AHB and irq on the north edge, test ports on the south
 edge.
 
 The 32 lanes are placed as an array of four columns by eight rows that ends
-at the record memory's halo, each lane in a box of its own (31.7 x 24.3 um,
-the largest lane's cells with the placer's padding at the placement density
-of 0.62). A 20 um channel between the second and third columns holds the
-record unit, which talks to every lane. Lanes 4g to 4g + 3 share a record
-word and form a square of two by two, lanes 0 to 15 in the north half. The
-placer keeps no region here, so placement runs twice: after the first pass
-each lane's cells are spread over its box by their rank in x and in y, and
-they are held there while the rest of the design is placed around them.
+at the record memory's halo, each lane in a box of its own (the largest
+lane's cells with the placer's padding at the placement density of 0.62,
+31.7 x 24.3 um before the entry gates and 26.4 x 23.2 um with them). A 20 um
+channel between the second and third columns holds the record unit, which
+talks to every lane. Lanes 4g to 4g + 3 form group g, which shares a record
+word and the prefetch words g and g + 8 (those words carry exactly the
+records of the group's rows), and the group is placed as a square of two by
+two, groups 0 to 3 in the north half. Posterior data enter a lane from the
+shifters on the west and records from the record memory on the east.
+
+The placer keeps no region here, so placement runs twice. After the first
+pass each lane's cells are spread over its box by their rank in x and in y,
+and they are held there while the rest of the design is placed around them.
 With every lane in one box, no lane register lies far from its gates (in the
 second layout, 8 to 62 of a lane's 233 gated registers sat 30 to 116 um away
-from the rest).
+from the rest, and they set the lanes' latest clock arrivals).
 
 Scan chain heads and tails are the flops of each strip nearest their scan
 pins on the south edge, and the strips go to the chains in the order of
@@ -695,48 +860,166 @@ centre, an H-tree of INVx13 reaches a quarter of the core's width to either
 side, then a quarter of its height up and down, and each of those four nodes
 drives an H to the centres of the four cells of its quadrant. These sixteen
 cells (73.7 x 48.6 um) are the taps' regions, and each tap is a BUFx24, with
-a second one for the gates east of it where a tap has more than six loads.
-The distribution's cells stand at their computed points and are held there, and
+a second one for the loads east of it where a tap has more than six. The
+distribution's cells stand at their computed points and are held there, and
 its nets carry a rule of twice the width and spacing on M6 and M7.
 
-Each tap drives the clock gates of its region and one buffer for the
-region's ungated registers. A gate's registers are grouped by region (a
-region with fewer than 40 of them joins its nearest group), and a group of
-more than 300 is halved along its longer side. Every group gets its own copy
-of the gate with the same enables, placed at the centre of its registers, so
-every gate is one level below its tap and no gated tree spans more than its
-region. The 66 gates of the RTL become 111 in this way, and per-entry gates
-for the Q store or the record sets would join the same level. The builder
-then makes the trees below the register buffers, below every gate and for
-hclk in one call. Each macro clock pin gets a leaf buffer of its own, the
-size of its nearest register leaf and at least a BUFx8 for the 25 fF pin,
-fed from the same net as that leaf. Clock cells and gates are SLVT, and
-clock wire is estimated on M5.
+Each tap drives the buffers of its region's ungated registers, the copies
+of the group gates outside the lanes, and the local buffers of its region.
+Below the taps the tree looks as follows:
+
+* A region's ungated registers are halved along the longer side of their
+  box until no group has more than 300, and each group hangs on a BUFx12f
+  at its centre. Under one buffer for up to 934 registers, the builder's
+  trees were the latest sinks.
+* Every entry gate, and every copy of a lane's logic gate, stands at the
+  centre of its registers and drives them itself, with the cell that
+  ldpc_clock_gate chose for them (Clock gating). The builder never buffers
+  below such a gate. A lane's logic gate gets one copy for every 32 of its
+  registers, four a lane.
+* Each lane's gates (36 entry gates and four logic-gate copies) hang on two
+  BUFx24 of the lane's own, each at the centre of its 20 gates and both fed
+  from the same tap net. A gate's CLK pin is 2.2 fF, so one BUFx24 for all
+  40 gave them 70 to 85 ps of slew at SS. Two gates of one lane therefore
+  share the tree down to the tap and differ by the two matched lane buffers
+  and the gate level, which the bare paths inside a lane need (Hold across
+  clock branches).
+* The record unit's 64 prefetch gates hang on one BUFx24 for each tap
+  region, eight gates to a buffer.
+* The demapper's and the shifters' group gates are grouped by region (a
+  region with fewer than 40 of their registers joins its nearest group),
+  and a group of more than 300 is halved along its longer side. Every group
+  gets its own copy of the gate with the same enables, placed at the centre
+  of its registers and clocked from its tap.
+* The builder then makes the trees below the register buffers, below the
+  copies of the group gates and for hclk in one call.
+* Each macro clock pin gets a leaf buffer of its own, the size of its
+  nearest register leaf and at least a BUFx8 for the 25 fF pin, fed from the
+  same net as that leaf.
+
+The 1,250 gates of the RTL become 1,373 in this way. Clock buffers are
+SLVT, and gates keep the cell of the RTL unless the tree stage's slew rounds
+size them up. Those rounds take every Q entry gate from ICGx1 to ICGx2
+(LVT), because eight registers behind an ICGx1 see more than 50 ps of slew
+at SS. Clock wire is estimated on M5.
 
 At SS the insertion delay must be at most 350 ps and the skew over all
-sinks, macros included, at most 80 ps, for hclk as well. On the placement
-estimate the levels take:
+sinks, macros included, at most 80 ps, for hclk as well. hclk keeps a
+builder tree of its own. The insertion budget per level, from the clk port,
+and what the built tree takes on the placement estimate (run record *Clock
+tree with entry gates*) are:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Delay (ps)
-   * - pin to the root's input, port buffer and trunk
-     - 90
-   * - H-tree and tap, root to tap output
-     - 145 to 160
-   * - clock gate, or register buffer
-     - 30 to 45, or 20
-   * - local tree and leaf
-     - 60 to 100
+     - Budget (ps)
+     - Built (ps)
+   * - trunk: port buffer, trunk inverter and wire to the root's input
+     - 55
+     - 83
+   * - H-tree and tap, root's input to tap output
+     - 140
+     - 141 to 155
+   * - local buffer (lane, prefetch region) or register buffer
+     - 50
+     - 30 to 42 (lane), 17 to 24 (register)
+   * - gate, or the builder's tree below a register buffer or group gate
+     - 50
+     - 36 on average and at most 46 (gate), up to 91 (builder's tree)
+   * - leaf wire
+     - 10
+     - in the line above
 
-The built tree reaches 367 ps with 71 ps of skew on this estimate, so
-insertion is still over its limit (run record *Clock tree, designed*).
+The budget adds up to 305 ps and leaves 45 ps below the cap for the 5% OCV
+derate (15 ps) and the difference between estimated and routed wire. The
+built tree uses that margin above the taps, so its insertion lands on the
+cap (349.9 ps, skew 66.0 ps). The trunk and H-tree nets are estimated on M5
+(19.3 ohm/um) like every clock net, although they carry the rule of twice
+the width on M6 and M7. Estimated on M6 and M7, the taps are reached 28 to
+29 ps earlier at single width and 38 to 40 ps earlier at double width. The
+router has a layer range only for all clock nets together, so that gain
+holds only once a routed tree shows those nets on M6 and M7.
 
-The macros need about 50 ps of hold on their inputs, and both their input and
-output paths have hundreds of ps of setup slack, so they are clocked up to 50
-ps early within the skew budget where that costs less than hold buffers.
+The skew budget is split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spread at SS (ps)
+   * - taps (matched H-tree)
+     - 15
+   * - local tree
+     - 15
+   * - gate level (cells of 41 to 44 ps, Clock gating)
+     - 15
+   * - leaf wire
+     - 5
+   * - every register (sum of the above)
+     - 50
+   * - macro clock pins ahead of the registers
+     - up to 30
+   * - every sink
+     - 80
+
+The macros' early clock gives their inputs part of the 50 ps of SRAM hold, and
+hold repair gives the rest.
+
+Hold across clock branches
+--------------------------
+
+Two registers on different branches can differ in clock arrival by up to 50 ps
+at SS. At FF the tree is faster: in the second layout (run record *Second pass*)
+the register nearest the mean arrival was clocked at 222.8 ps at FF, against a
+mean of 322.3 ps at SS in its sign-off run. The two figures come from different
+stages, so the ratio of about 0.7 is rough, and the 50 ps becomes about 35 ps.
+The gate level adds little to this, because an LVT gate falls to about half of
+its SS delay at FF and an SLVT leaf buffer to about 0.55, so a gated and an
+ungated register that match at SS stay within about 5 ps at FF. Inside one tile
+the taps' share drops out, which leaves 35 ps at SS and about 25 ps at FF.
+
+A path with no logic at all holds when the capture clock is late by less than
+the launch register's clock-to-Q, less the capture register's hold time and the
+8 ps of hold uncertainty. At FF the SDFHx1 has a hold time of about +3 to +7 ps
+for a falling D and +7 to +8 ps on SI. Its CLK to QN (falling, at 1.2 fF) takes
+27 to 28 ps in SLVT, 32 to 34 ps in LVT and 40 to 44 ps in RVT. A bare path
+from an LVT register therefore tolerates 17 to 23 ps of late capture clock and
+one from an SLVT register only 12 to 16 ps. Any path with a gate or more of
+logic is covered by the spread below. Without the hold multiplexers, four kinds
+of path between branches have no logic at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - D pins
+     - Clock branches
+   * - q_value into the Q entries of its lane
+     - 8,192
+     - lane logic gate to entry gate, the lane's two buffers
+   * - ring[1] into the final records
+     - 1,984
+     - lane logic gate to entry gate, the lane's two buffers
+   * - a prefetch word into the old records of its group
+     - 1,920
+     - record unit gate to entry gate
+   * - scan links that move on to the next gate
+     - about 1,700
+     - any two gates of a tile, or of two tiles
+
+Inside one tile the spread is about 25 ps at FF, and the clock that two
+registers do not share adds about 5 ps of OCV. A bare path between two of the
+tile's local buffers would miss by 7 to 13 ps. Every lane's gates hang on two
+BUFx24 of the lane's own, fed from one tap net (Clock tree), so the first two
+kinds run between two gates below the same tap and differ by the gate-level
+spread, about 8 ps at FF plus 2 ps of OCV, and by the difference between the
+two lane buffers. The 17 ps that an LVT launch tolerates, and the 12 ps of an
+SLVT one, leave that difference little room, and hold repair covers what it
+takes. The last two kinds cross
+local buffers, and the flow's hold repair buffers them, up to about 3,600
+buffers (one on each D pin and scan link) on top of the repair of the paths
+between branches that the current tree needs.
 
 Vt plan
 -------
@@ -759,6 +1042,8 @@ Budgets
      - WNS >= 0 at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode
    * - hold
      - >= 0 at SS and FF, 8 ps uncertainty
+   * - hold repair on bare paths between gates
+     - about 3,600 buffers (Hold across clock branches)
    * - macro to flop
      - 218 ps clock-to-output x 1.1 derate leaves 650 ps of the period
    * - symbol input, decoded output
@@ -772,7 +1057,8 @@ Budgets
    * - scan ports in functional mode
      - the budget of the link on their clock (400 ps on clk, 1.25 ns on hclk)
    * - clock tree
-     - insertion <= 350 ps, skew <= 80 ps at SS
+     - insertion <= 350 ps and skew <= 80 ps at SS over every register and
+       macro clock pin, split by level in Clock tree
    * - Vt mix
      - SLVT <= 35%, RVT >= 30% of placed cells
    * - IR drop
@@ -786,8 +1072,9 @@ Unit interfaces
 Conventions
 -----------
 
-rst is the core's synchronized reset, active high, and every core flop except
-the synchronizers resets synchronously from it. A memory request made in cycle
+rst is the core's synchronized reset, active high. Every control flop of the
+core resets synchronously from it, and the registers listed under Core reset
+have no reset. A memory request made in cycle
 x (req_valid, req_we, req_addr, req_wdata) is registered by the SRAM wrapper at
 the end of x, so x + 1 is its issue cycle, and read data is in the wrapper's
 output register from x + 3 until the next read's data replaces it. Requests of
@@ -868,3 +1155,4 @@ asserts that no read of any unit issues to a pending word. That is the layer
 hazard check of every pending write (DR-2) and also covers the demapper's
 feedback. The demapper asserts its 16-cycle feedback bound, and the decoder and
 demapper assert that no write request is made while their clock gate is closed.
+The decoder also checks every entry gate against its schedule (Clock gating).
