@@ -219,8 +219,9 @@ those that compare every decoded word with the reference model. A cover marked
        instantiates ICGx1 (LVT, 42 to 43 ps) for at most 8 and ICGx5 (SLVT, 41
        to 44 ps) for more. Each gate copy of the tree stage drives at most 32
        (Clock gating).
-     - Gate cells counted in the synthesized netlist (not run yet); gate delays
-       at SS after the tree stage (not built yet).
+     - Synthesis of be811cb holds 1,024 ICGx1 (LVT) and 226 ICGx5 (SLVT)
+       gates (run record *Entry clock gates*); gate delays at SS after the
+       tree stage (not built yet).
    * - CG-3
      - A lane tile's tap buffer drives about 11 local buffers (about 48 fF,
        about 40 ps with a BUFx16f in SLVT), where a macro tile's drives 8 to
@@ -238,7 +239,7 @@ those that compare every decoded word with the reference model. A cover marked
      - Core reset and the unit conventions now say which registers have no
        reset.
      - The four-state reset simulation (no control output unknown after
-       reset).
+       reset), pass on the placed be811cb.
    * - CG-5
      - An entry gate sees the clock edge one gate level ahead of its
        registers, so its ENA must settle earlier than a D pin would. ENA comes
@@ -249,8 +250,10 @@ those that compare every decoded word with the reference model. A cover marked
        qstore_enable equals min_valid cycle for cycle.
      - holds
      - None needed.
-     - Clock-gating setup at the gates' ENA pins at SS; the bit-exact bench
-       runs.
+     - Clock-gating setup at the ENA pins on the placed be811cb at SS, ideal
+       clocks: worst entry gate +420.9 ps, worst of all gates +202.6 ps (a
+       lane gate, through rst); the decoder's entry gate checks and the
+       bit-exact runs.
    * - CG-6
      - In scan shift, a gate held closed by its functional enable would cut
        its registers out of the chains. SE is driven from scan_en, so every
@@ -258,7 +261,8 @@ those that compare every decoded word with the reference model. A cover marked
        closed gate in capture.
      - holds
      - None needed.
-     - Scan shift simulation through every chain on the placed netlist.
+     - Scan shift simulation through every chain on the placed be811cb:
+       1,250 gates with SE on scan_en, 27,342 flops shift.
    * - CG-7
      - Reset can arrive while an entry is being written. The enable registers
        clear at the end of the first reset cycle, so the entry takes the write
@@ -268,7 +272,7 @@ those that compare every decoded word with the reference model. A cover marked
      - holds
      - None needed.
      - +test=core_reset and +test=both_resets with reset in mid-traffic; the
-       four-state reset simulation.
+       four-state reset simulation on the placed be811cb (pass).
    * - CG-8
      - The tree of our own with the gates as sized: insertion about 309 ps at
        SS (325 ps with the 5% OCV derate) against 350 ps, and skew about 67 ps
@@ -293,4 +297,5 @@ those that compare every decoded word with the reference model. A cover marked
        not counted.
      - holds
      - None needed.
-     - Synthesis of the changed RTL and signoff's size check (not run yet).
+     - Synthesis of be811cb and signoff's size check: 125,929 logic cells.
+       Hold buffers not counted yet.

@@ -535,16 +535,15 @@ Core reset
 
 rst_n is sampled by a two-flop synchronizer on clk, for both edges, and the
 core's control flops reset synchronously from the synchronizer's output. The
-datapath and storage registers that are always written before they are read
-have no reset: the lanes' pipeline registers, Q entries and record sets, and the
-prefetch buffer (Clock gating). sym_ready and
-dec_valid are forced low from that synchronized reset, so they change only on a
-clk edge and the logic behind them keeps working until they have fallen. A
-transfer offered in the two or three cycles between rst_n falling and the
-synchronized reset is taken by the running logic and then lost with the rest of
-the core's state. The core reset clears the window, the symbol and output
-buffers and all counters, but not the memories, whose contents are never read
-before they are written again.
+datapath and storage registers that are always written before they are read have
+no reset: the lanes' pipeline registers, Q entries and record sets, and the
+prefetch buffer (Clock gating). sym_ready and dec_valid are forced low from that
+synchronized reset, so they change only on a clk edge and the logic behind them
+keeps working until they have fallen. A transfer offered in the two or three
+cycles between rst_n falling and the synchronized reset is taken by the running
+logic and then lost with the rest of the core's state. The core reset clears the
+window, the symbol and output buffers and all counters, but not the memories,
+whose contents are never read before they are written again.
 
 rst_n must stay low for at least 32 clk cycles. That covers the synchronizer
 (3 cycles), the acknowledge path of the configuration handshake into hclk
@@ -856,10 +855,10 @@ local trees below the taps:
   group gate, or a leaf buffer for ungated registers. Each drives at most 32
   registers from the centre of their box and is sized to reach them in 35 to
   50 ps at SS (41 to 44 ps for the gate cells of Clock gating). The tree stage
-  copies every group gate that has more than 32
-  registers, one copy per cluster with the group's enable and scan_en (four for
-  a lane's logic, 16 for the shifters, about 124 for the demapper), so the
-  layout holds about 1,480 gates. The builder never buffers below a gate.
+  copies every group gate that has more than 32 registers, one copy per cluster
+  with the group's enable and scan_en (four for a lane's logic, 16 for the
+  shifters, about 124 for the demapper), so the layout holds about 1,480 gates.
+  The builder never buffers below a gate.
 * Each macro clock pin has a leaf buffer of its own (BUFx12f, SLVT) on the local
   tree of its tile, sized for the 25 fF pin. It reaches the pin in about 25 ps,
   so the macros are clocked 10 to 25 ps ahead of the registers of their tile.
@@ -976,11 +975,10 @@ registers do not share adds about 5 ps of OCV. A bare path between two of the
 tile's local buffers would miss by 7 to 13 ps. Because every lane hangs on one
 local buffer of its own (Clock tree), the first two kinds run between two gates
 below that buffer and differ only by the gate-level spread, about 8 ps at FF
-plus 2 ps of OCV, under the 17 ps that an LVT launch tolerates and the 12 ps
-of an SLVT one. The last two kinds cross
-local buffers, and the flow's hold repair buffers them, up to about 3,600
-buffers (one on each D pin and scan link) on top of the repair of the paths
-between branches that the current tree needs.
+plus 2 ps of OCV, under the 17 ps that an LVT launch tolerates and the 12 ps of
+an SLVT one. The last two kinds cross local buffers, and the flow's hold repair
+buffers them, up to about 3,600 buffers (one on each D pin and scan link) on top
+of the repair of the paths between branches that the current tree needs.
 
 Vt plan
 -------
@@ -1035,14 +1033,13 @@ Conventions
 
 rst is the core's synchronized reset, active high. Every control flop of the
 core resets synchronously from it, and the registers listed under Core reset
-have no reset. A memory request made in cycle
-x (req_valid, req_we, req_addr, req_wdata) is registered by the SRAM wrapper at
-the end of x, so x + 1 is its issue cycle, and read data is in the wrapper's
-output register from x + 3 until the next read's data replaces it. Requests of
-different units for one memory are combined by an OR in the top, which asserts
-that at most one is valid in a cycle. On the symbol memory the demapper has
-priority and the input buffer's write waits for a cycle without a demapper
-read.
+have no reset. A memory request made in cycle x (req_valid, req_we, req_addr,
+req_wdata) is registered by the SRAM wrapper at the end of x, so x + 1 is its
+issue cycle, and read data is in the wrapper's output register from x + 3 until
+the next read's data replaces it. Requests of different units for one memory are
+combined by an OR in the top, which asserts that at most one is valid in a
+cycle. On the symbol memory the demapper has priority and the input buffer's
+write waits for a cycle without a demapper read.
 
 Commands from the scheduler
 ---------------------------
