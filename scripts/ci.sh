@@ -21,12 +21,22 @@ step() {
     fi
 }
 
+# Placement runs beside the bench and mutants, which take longest since the
+# entry clock gates slowed the RTL simulation about six times
+make place > build/ci/place_run.log 2>&1 &
+place_job=$!
+placement() {
+    wait "$place_job"
+    local status=$?
+    cat build/ci/place_run.log
+    return $status
+}
 
 step model_tests make model-test
 step tables make tables-check
 step bench make mutants
 step gate_window make gate-window
-step place make place
+step place placement
 step floorplan_check_bad_input make -f flow/Makefile check-floorplan-case
 
 echo "ci: $passed passed, $failed failed"
