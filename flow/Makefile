@@ -40,7 +40,7 @@ run = start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan place cts repair grt route eco final gds reports clean FORCE
+.PHONY: synth floorplan place cts repair grt route eco final gds leakage reports clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -148,6 +148,36 @@ $(BUILD)/12_final.odb: $(BUILD)/final.inputs
 $(BUILD)/gds.inputs: $(BUILD)/12_final.odb $(ROOT)/flow/gds.sh
 $(BUILD)/12_final.gds: $(BUILD)/gds.inputs
 	@$(call run,12_gds,$(ROOT)/flow/gds.sh)
+
+# Leakage recovery on the closed database, by Vt swap. Each round times one
+# mode at one corner a session, LEAKAGE_JOBS sessions at a time on one
+# thread each.
+ECO_THREADS ?= 4
+LEAKAGE_JOBS ?= 3
+export LEAKAGE_JOBS
+ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_splash -exit
+leakage: $(BUILD)/13_leakage.gds $(BUILD)/13_leakage.spef
+$(BUILD)/leakage.inputs: $(BUILD)/12_final.odb $(BUILD)/11_eco.spef $(ROOT)/flow/leakage_eco.sh $(ROOT)/flow/leakage_round.tcl \
+  $(ROOT)/flow/leakage_final.tcl $(ROOT)/flow/leakage_footprint.tcl $(SDC) $(COMMON)
+$(BUILD)/13_leakage.odb: $(BUILD)/leakage.inputs
+	@$(call run,13_footprint,$(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl)
+	@$(call run,13_rounds,$(ROOT)/flow/leakage_eco.sh)
+	@$(call run,13_leakage,$(ECO_OPENROAD) $(ROOT)/flow/leakage_final.tcl)
+	@cat $(REPORTS)/leakage_eco.txt
+
+$(BUILD)/leakage_gds.inputs: $(BUILD)/13_leakage.odb $(ROOT)/flow/gds.sh
+$(BUILD)/13_leakage.gds: $(BUILD)/leakage_gds.inputs
+	@$(call run,13_gds,env STAGE=13_leakage $(ROOT)/flow/gds.sh)
+
+$(BUILD)/leakage_extract.inputs: $(BUILD)/13_leakage.odb $(ROOT)/flow/extract.tcl $(COMMON)
+$(BUILD)/13_leakage.spef: $(BUILD)/leakage_extract.inputs
+	@$(call run,13_extract,env STAGE=13_leakage $(ECO_OPENROAD) $(ROOT)/flow/extract.tcl)
+
+# The footprint check must refuse a pair of masters of different sizes
+.PHONY: footprint-case
+footprint-case:
+	! env PAIRS=$(ROOT)/tests/cases/footprint_pairs_unlike.txt $(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl > $(LOGS)/footprint_case.log 2>&1
+	grep "FAIL BUFx2_ASAP7_75t_R and BUFx3_ASAP7_75t_R differ" $(LOGS)/footprint_case.log
 
 # Reports and checks of the placed design
 reports: $(REPORTS)/timing_func.summary $(REPORTS)/timing_shift.summary \
