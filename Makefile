@@ -5,12 +5,14 @@
 #   make vectors   regenerate the test vectors
 #   make bench     signoff's design and bench checks on the RTL
 #   make place     the flow through placement, with its reports and checks
-#   make signoff   the flow and the whole sign-off run
+#   make leakage   the flow through GDS and the leakage recovery on its database
+#   make views     the hand-off views of the recovered block, in build/views
+#   make signoff   the flow and the whole sign-off run of both layouts
 
 SIGNOFF_CONFIG := signoff/pinnacle_ldpc.toml
 PYTHON := python3
 
-.PHONY: ci model-test tables tables-check vectors bench mutants place signoff clean
+.PHONY: ci model-test tables tables-check vectors bench mutants place leakage views signoff clean
 
 ci:
 	scripts/ci.sh
@@ -38,6 +40,12 @@ mutants:
 
 place:
 	$(MAKE) -f flow/Makefile place
+
+leakage:
+	$(MAKE) -f flow/Makefile leakage
+
+views:
+	$(MAKE) -f flow/Makefile views
 
 signoff:
 	scripts/signoff.sh

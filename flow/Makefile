@@ -40,7 +40,7 @@ run = start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan place cts repair grt route eco final gds leakage reports clean FORCE
+.PHONY: synth floorplan place cts repair grt route eco final gds leakage views reports clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -178,6 +178,50 @@ $(BUILD)/13_leakage.spef: $(BUILD)/leakage_extract.inputs
 footprint-case:
 	! env PAIRS=$(ROOT)/tests/cases/footprint_pairs_unlike.txt $(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl > $(LOGS)/footprint_case.log 2>&1
 	grep "FAIL BUFx2_ASAP7_75t_R and BUFx3_ASAP7_75t_R differ" $(LOGS)/footprint_case.log
+
+# Hand-off views of the recovered block, one timing session a corner
+VIEWS := $(ROOT)/build/views
+views: $(VIEWS)/pinnacle_ldpc.gds $(VIEWS)/pinnacle_ldpc.lef $(VIEWS)/pinnacle_ldpc.v \
+  $(VIEWS)/pinnacle_ldpc_SS.spef $(VIEWS)/pinnacle_ldpc_TT.spef $(VIEWS)/pinnacle_ldpc_FF.spef \
+  $(VIEWS)/pinnacle_ldpc_SS.lib $(VIEWS)/pinnacle_ldpc_FF.lib $(VIEWS)/pinnacle_ldpc_func.sdc $(VIEWS)/pinnacle_ldpc_shift.sdc \
+  $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt $(VIEWS)/pinnacle_ldpc_vt_leakage.rpt
+	@cat $(VIEWS)/clock_SS.txt $(VIEWS)/clock_FF.txt $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt
+
+$(VIEWS)/pinnacle_ldpc.gds: $(BUILD)/13_leakage.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pinnacle_ldpc.lef $(VIEWS)/pinnacle_ldpc.v &: $(BUILD)/13_leakage.odb $(ROOT)/flow/views_layout.tcl $(COMMON)
+	@mkdir -p $(VIEWS)
+	@$(call run,views_layout,$(ECO_OPENROAD) $(ROOT)/flow/views_layout.tcl)
+
+# The kit's extraction rules hold one RC corner, so one extraction serves
+# every corner
+$(VIEWS)/pinnacle_ldpc_%.spef: $(BUILD)/13_leakage.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The SDC of the models leaves the clock ports without a driving cell
+$(VIEWS)/func_model.sdc: $(ROOT)/constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.tmp
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS)/pinnacle_ldpc_%.lib: $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef $(VIEWS)/func_model.sdc $(ROOT)/flow/views_model.tcl $(COMMON)
+	@$(call run,views_model_$*,env CORNER=$* $(ECO_OPENROAD) $(ROOT)/flow/views_model.tcl)
+
+$(VIEWS)/pinnacle_ldpc_%.sdc: $(ROOT)/constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/compare_%.txt: $(VIEWS)/pinnacle_ldpc_%.lib $(VIEWS)/pinnacle_ldpc.v $(ROOT)/flow/views_compare.tcl $(COMMON)
+	@$(call run,views_compare_$*_flat,env CORNER=$* SIDE=flat $(ECO_OPENROAD) $(ROOT)/flow/views_compare.tcl)
+	@$(call run,views_compare_$*_model,env CORNER=$* SIDE=model $(ECO_OPENROAD) $(ROOT)/flow/views_compare.tcl)
+
+$(VIEWS)/pinnacle_ldpc_vt_leakage.rpt: $(BUILD)/13_leakage.odb
+	@mkdir -p $(VIEWS)
+	cp $(REPORTS)/leakage_eco.txt $@
 
 # Reports and checks of the placed design
 reports: $(REPORTS)/timing_func.summary $(REPORTS)/timing_shift.summary \
