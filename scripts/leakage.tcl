@@ -1,7 +1,8 @@
 # Standard-cell leakage at TT, from report_power on the given database
 #
-#   DB      database (default build/flow/12_final.odb)
-#   REPORT  where the figure goes (default build/figures/leakage.txt)
+#   DB        database (default build/flow/12_final.odb)
+#   REPORT    where the figure goes (default build/figures/leakage.txt)
+#   BASELINE  another run's report, whose figure this one must be below
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
 proc setting {name default} {
@@ -34,3 +35,21 @@ set output [open $report_file w]
 puts $output $line
 close $output
 puts "leakage: $line"
+
+# Recovery must leave less leakage than the closed database had
+set baseline_file [setting BASELINE ""]
+if {$baseline_file ne ""} {
+  set input [open $baseline_file]
+  set baseline [read $input]
+  close $input
+  if {![regexp {at TT ([0-9.]+) uW \((\S+)\)} $baseline -> baseline_uw baseline_db]} {
+    error "$baseline_file holds no leakage figure"
+  }
+  # Both figures as written, so that a database is never below itself
+  if {[format %.1f $cells_uw] >= $baseline_uw} {
+    puts [format "leakage: FAIL, %.1f uW is not below %.1f uW of %s" $cells_uw $baseline_uw $baseline_db]
+    exit 1
+  }
+  puts [format "leakage: PASS, %.1f uW against %.1f uW of %s (%+.1f%%)" $cells_uw $baseline_uw $baseline_db \
+    [expr {100.0 * ($cells_uw - $baseline_uw) / $baseline_uw}]]
+}

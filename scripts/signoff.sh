@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: the flow from a clean checkout to GDS, our own checks of the
-# laid-out block, and the whole sign-off run. Each step is counted; the run
-# fails if any fails, but every step runs.
+# make signoff: the flow from a clean checkout to GDS and through leakage
+# recovery, our own checks of both layouts, and the whole sign-off run of
+# each. Each step is counted; the run fails if any fails, but every step runs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
@@ -27,19 +27,39 @@ step() {
 openroad_script() {
     openroad -threads 4 -no_splash -exit "$@"
 }
+# A bad input must fail, and with the expected message
+refuses() {
+    local message=$1
+    shift
+    if "$@"; then
+        return 1
+    fi
+    grep -q "$message" "build/signoff_logs/$name.log"
+}
 
-step flow make -f flow/Makefile gds
+step flow make -f flow/Makefile gds leakage views
 if [ "$failed" -ne 0 ]; then
-    echo "signoff: the flow did not reach GDS"
+    echo "signoff: the flow did not reach both GDS and the views"
     exit 1
 fi
+
+# Closed layout
 step scan_shift scripts/netlist_sim/netlist_sim.sh scan
 step reset_x scripts/netlist_sim/netlist_sim.sh reset
 step netlist_sim_bad_inputs scripts/netlist_sim/netlist_sim.sh cases
 step block_figures openroad_script scripts/block_figures.tcl
-step leakage_before_swap env DB=build/flow/11_route.odb REPORT=build/figures/leakage_routed.txt openroad_script scripts/leakage.tcl
-step leakage openroad_script scripts/leakage.tcl
+step leakage env REPORT=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
 step signoff_run signoff run signoff/pinnacle_ldpc.toml
+
+# Recovered layout
+step block_figures_leakage env FINAL_DB=build/flow/13_leakage.odb SPEF=build/flow/13_leakage.spef \
+    REPORT=build/figures/block_figures_leakage.txt openroad_script scripts/block_figures.tcl
+step leakage_recovered env DB=build/flow/13_leakage.odb REPORT=build/figures/leakage_recovered.txt \
+    BASELINE=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
+step leakage_bad_input refuses "leakage: FAIL" env REPORT=build/figures/leakage_closed_again.txt \
+    BASELINE=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
+step footprint_bad_input make -f flow/Makefile footprint-case
+step signoff_run_leakage signoff run signoff/pinnacle_ldpc_leakage.toml
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

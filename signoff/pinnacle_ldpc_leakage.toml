@@ -1,0 +1,13 @@
+# Pinnacle-LDPC decoder block after leakage recovery
+include = ["signoff/pinnacle_ldpc.limits.toml", "signoff/pinnacle_ldpc.design.toml"]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/13_leakage.odb"
+gds = "build/flow/13_leakage.gds"
+
+# The recovery only swaps Vt flavours, which share their footprint, so every
+# cell keeps its place, its pins and its connections.
+[frozen]
+start = "build/flow/12_final.odb"
+keep = ["logic", "pins", "outline", "placement"]
