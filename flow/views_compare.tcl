@@ -12,6 +12,7 @@ if {$side eq "flat"} {
   read_timing_libraries $corner
 } else {
   read_physical_libraries
+  read_lef $views/pinnacle_ldpc.lef
   read_timing_libraries $corner
   read_liberty $views/pinnacle_ldpc_$corner.lib
 
@@ -19,6 +20,7 @@ if {$side eq "flat"} {
   set input [open $views/pinnacle_ldpc.v]
   set netlist [read $input]
   close $input
+  set netlist [string range $netlist 0 [string first endmodule $netlist]]
   set declarations {}
   set connections {}
   foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $netlist] {
@@ -62,9 +64,11 @@ foreach {port clock direction} $paths {
   }
 }
 
-# The flat block keeps its derates and its tree; the model has both in its arcs
+# The flat block keeps its derates; the model has them in its arcs. Clocks
+# are propagated on both sides, since an ideal clock leaves out the model's
+# clock tree delay and the flat block's tree.
+set_propagated_clock [all_clocks]
 if {$side eq "flat"} {
-  set_propagated_clock [all_clocks]
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay

@@ -21,11 +21,19 @@ slacks "13_leakage func $corner"
 
 write_timing_model -library_name pinnacle_ldpc_$corner -cell_name pinnacle_ldpc $views/pinnacle_ldpc_$corner.lib
 
-# Clock arrival at the registers behind each link
-proc clock_pins {pins} {
+# Clock arrival at the registers behind each link: the clock pins of the
+# registers that every path from or to the ports starts or ends at
+proc port_registers {direction ports} {
+  if {$direction eq "from"} {
+    set ends [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set side endpoint
+  } else {
+    set ends [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 100000]
+    set side startpoint
+  }
   set found {}
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
+  foreach path_end $ends {
+    set cell [get_cells -quiet -of_objects [get_property $path_end $side]]
     if {[llength $cell] == 0} continue
     foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
       dict set found [get_full_name $clock_pin] $clock_pin
@@ -33,13 +41,15 @@ proc clock_pins {pins} {
   }
   return [dict values $found]
 }
-set lines [list "clock arrival at $corner, 13_leakage, extracted wires (ps)" \
+# Arrivals are midway between the early and the late one, as the budgets'
+# reference takes them
+set lines [list "clock arrival at $corner, 13_leakage with its SPEF (ps)" \
   [format "%-40s %6s %8s %8s %8s" registers count earliest mean latest]]
 proc arrivals {label pins} {
   global lines
   set times {}
   foreach pin $pins {
-    lappend times [get_property $pin arrival_max_rise]
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   }
   if {[llength $times] == 0} {
     error "no registers for $label"
@@ -48,11 +58,11 @@ proc arrivals {label pins} {
   lappend lines [format "%-40s %6d %8.1f %8.1f %8.1f" $label [llength $times] [lindex $times 0] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
 }
-arrivals "clk, sym_* capture" [clock_pins [all_fanout -flat -endpoints_only -from [get_ports {sym_valid sym_first sym_i[*] sym_q[*]}]]]
-arrivals "clk, dec_ready capture" [clock_pins [all_fanout -flat -endpoints_only -from [get_ports dec_ready]]]
-arrivals "clk, sym_ready and dec_* launch" [clock_pins [all_fanin -flat -startpoints_only -to [get_ports {sym_ready dec_*}]]]
-arrivals "hclk, ahb_* capture" [clock_pins [all_fanout -flat -endpoints_only -from [get_ports {hresetn ahb_*}]]]
-arrivals "hclk, ahb_hrdata and irq launch" [clock_pins [all_fanin -flat -startpoints_only -to [get_ports {ahb_hrdata[*] irq}]]]
+arrivals "clk, sym_* capture" [port_registers from {sym_valid sym_first sym_i[*] sym_q[*]}]
+arrivals "clk, dec_ready capture" [port_registers from dec_ready]
+arrivals "clk, sym_ready and dec_* launch" [port_registers to {sym_ready dec_*}]
+arrivals "hclk, ahb_* capture" [port_registers from {hresetn ahb_*}]
+arrivals "hclk, ahb_hrdata and irq launch" [port_registers to {ahb_hrdata[*] irq}]
 foreach clock {clk hclk} {
   lappend lines [format "%-40s %26.1f" "$clock, mean over every register" [mean_clock_arrival $clock]]
 }
