@@ -13,32 +13,58 @@ specification*. These notes collect what the top level needs from both.
 Hand-off
 ========
 
-The Makefile builds the hand-off views from the signed-off database into
-``build/handoff/``. The ``handoff`` target is planned and does not exist yet, so
-the file names below are the planned ones. The SRAM timing views are typical
-only, so macro timing in the Liberty models is an estimate with a 10% derate.
+The views come from the recovered database, the closed layout after the
+leakage recovery described under *Vt mix and leakage* below. ``make views``
+builds them into ``build/views/``, and none of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Read back by
    * - layout
      - pinnacle_ldpc.gds
-   * - netlist, scan stitched
-     - pinnacle_ldpc.v
-   * - abstract
+     - KLayout
+   * - abstract, with VDD and VSS pins on M9
      - pinnacle_ldpc.lef
+     - OpenROAD, read_lef
+   * - gate netlist, scan stitched, fill and taps left out
+     - pinnacle_ldpc.v
+     - OpenROAD, as the port list of the comparison top
+   * - parasitics at SS, TT and FF
+     - pinnacle_ldpc_SS.spef, pinnacle_ldpc_TT.spef, pinnacle_ldpc_FF.spef
+     - OpenROAD, read_spef
    * - timing model, SS 0.63 V 100 C
-     - pinnacle_ldpc_ss.lib
+     - pinnacle_ldpc_SS.lib
+     - OpenROAD, read_liberty
    * - timing model, FF
-     - pinnacle_ldpc_ff.lib
-   * - parasitics
-     - pinnacle_ldpc.spef
+     - pinnacle_ldpc_FF.lib
+     - OpenROAD, read_liberty
    * - constraints, functional and scan shift
-     - func.sdc, shift.sdc
+     - pinnacle_ldpc_func.sdc, pinnacle_ldpc_shift.sdc
+     - OpenROAD, as in every stage of the flow
    * - Vt mix and TT leakage, before and after recovery
      - pinnacle_ldpc_vt_leakage.rpt
+     - -
+
+The last column names the tool that read each view back. So far that was
+done only in a trial of the same scripts on the hold-repaired placed
+database (record *Leakage recovery and hand-off views, trial*), and no view
+of the recovered layout has been read back yet.
+
+The kit's extraction rules hold a single RC corner, so the three SPEF files
+come from one extraction and are equal. Each timing model is written in a
+session of its own with only its corner loaded, because with several corners
+loaded the fast model takes the slow clock-to-output. The models are written
+from a copy of the functional SDC in which the clock ports have no driving
+cell, since write_timing_model would add that cell's delay to every arc.
+The SRAM timing views are typical only, so every macro figure in the models
+is an estimate under a 10% derate.
+
+The SDC files are the block's own. They take the port budgets from the mean
+clock arrival at the block's registers when they are read (see *Pins and
+port budgets*), so they must be read with the block's parasitics loaded.
 
 Clocks
 ======
@@ -65,10 +91,49 @@ Clocks
 clk and hclk are asynchronous. Every crossing goes through a two-flop
 synchronizer or the configuration and status handshakes, so the top level needs
 no phase or frequency relation between them. Both trees are built inside the
-block with at most 350 ps insertion and 80 ps skew at SS, all sinks included.
-The port budgets below count from the mean clock arrival at the block's
-registers, so the equalizer and deframer flops must be balanced to the same
-latency.
+block. The specification allows at most 350 ps of insertion and 80 ps of skew
+at SS, all sinks included. The closed layout misses both on clk (420.9 ps and
+144.6 ps on the second layout), so the top must take the insertion from the
+table below and not from the target.
+
+The equalizer and deframer flops are balanced to the clock arrival at the
+block's port registers. The table gives it at the clk and hclk pins, from
+the late arrival on the extracted wires of the recovered layout. The Vt
+recovery leaves every clock tree cell as it was, so these figures differ from
+the closed layout's only through the lighter clock pins of flops moved to RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS, mean (ps)
+     - SS, spread (ps)
+     - FF, mean (ps)
+     - FF, spread (ps)
+   * - clk, capturing sym_*
+     - gap
+     - gap
+     - gap
+     - gap
+   * - clk, launching sym_ready and dec_*
+     - gap
+     - gap
+     - gap
+     - gap
+   * - clk, every register (the budgets' reference)
+     - gap
+     - -
+     - gap
+     - -
+   * - hclk, capturing ahb_* and hresetn
+     - gap
+     - gap
+     - gap
+     - gap
+
+Gap: the recovered layout had not been built when these notes were written.
+``make views`` prints the table's figures (``build/views/clock_SS.txt`` and
+``clock_FF.txt``).
 
 Resets
 ======
@@ -123,10 +188,14 @@ Pins and port budgets
    * - south
      - scan_en, test_mode, scan_in[15:0], scan_out[15:0]
 
-External delays are given for the functional mode. Minimum delays are 0, so
-hold is checked against a neighbour flop on the same balanced clock. The block's
-own share is the period less the external delay and the 30 ps setup
-uncertainty.
+External delays are given for the functional mode. They count from the mean
+clock arrival at the block's registers: when the SDC is read, it picks the
+register whose clock pin is nearest that mean at each corner and gives it to
+every port delay as the reference pin. A top whose equalizer and deframer flops
+are clocked at that mean sees the budgets below exactly. Minimum delays are 0,
+so hold is checked against a neighbour flop on the same balanced clock. The
+block's own share is the period less the external delay and the 30 ps setup
+uncertainty. In scan shift every port has 4.0 ns in and out at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +224,21 @@ uncertainty.
 Power
 =====
 
-The block's supply pins (VDD and VSS) are on M9. Inside, M1 to M7 carry signals
-and M8 and M9 the power mesh, so top-level signals should not cross the
-block. The
-block is held to a static IR drop of 2% per rail, measured from its M9 pins,
-with 4 mW for each 64x256 and 256x128 macro and 2 mW for the 256x64. That 2% is
-the block's share of the drop. The top-level grid's drop to the M9 pins adds to
-it and needs its own budget.
+The block's supply pins (VDD and VSS) are straps on M9, and the top's grid
+connects to them with vias from its own layer above, or by abutting M9 straps.
+Inside, M1 to M7 carry signals and M8 and M9 the power mesh, so top-level
+signals should not cross the block.
+
+The block is held to a static IR drop of 2% per rail, measured from its M9
+pins, and that 2% is its share of the drop. The top-level grid's drop to the
+M9 pins adds to it and needs its own budget. The second layout's sign-off run
+measured 8.4 mV on VDD (1.20%) and 5.5 mV on VSS (0.78%), at the workload's
+97.9 mW at TT. The recovered layout draws less leakage on the same grid, and
+its drop has not been measured yet.
+
+The drop analysis takes the macros' power as 4 mW for each 64x256 and 256x128
+macro and 2 mW for the 256x64, since the kit's SRAM views carry no power
+figures. A top that knows the real SRAM power should redo the drop with it.
 
 Links
 =====
@@ -206,12 +283,32 @@ Scan
 
 In scan shift both scan_en and test_mode are 1 and both clocks run at 100 MHz.
 test_mode bypasses the reset synchronizers, and scan_en opens every clock gate.
-There are 16 chains: chains 0 to 14 on clk, balanced, and chain 15 on hclk, so
-no chain mixes clocks and none needs a lockup latch. The scan flops have only an
-inverted output, so each chain inverts data from flop to flop, and the pattern
-generator must use the stitched netlist. Synchronizer and reset flops are not on
-any chain. In the RTL scan_out is tied low, and the chains exist only in the
-netlist.
+There are 16 chains, and no chain mixes clocks, so none needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Order
+   * - 0 to 14
+     - clk
+     - 1,800 or 1,801
+     - chain k takes the k-th of 15 equal strips of the core's flops from west
+       to east, and runs through the strip's clock branches (one per clock
+       gate, and one for ungated flops) from west to east, north up each
+       branch's west half and south down its east half
+   * - 15
+     - hclk
+     - 143
+     - the fabric flops, branch by branch
+
+That is 27,149 flops and 54,298 bits for a load and unload of every chain. The
+scan flops have only an inverted output, so each chain inverts data from flop to
+flop, and the pattern generator must take the order from the stitched netlist.
+Synchronizer and reset flops are not on any chain. In the RTL scan_out is tied
+low, and the chains exist only in the netlist.
 
 Throughput and latency
 ======================
@@ -225,6 +322,82 @@ A position's first word leaves about five steps (9.6 us) after its last symbol
 in steady state, later when the following positions arrive slowly, because a
 step starts only once the entering position is complete. At the end of a
 terminated chain the window flushes without waiting for more symbols.
+
+Timing models against flat timing
+=================================
+
+For a few port paths, the table compares each Liberty model with flat timing
+of the recovered block at the same corner: its netlist, its extracted wires,
+propagated clocks and the 5% derates. Both sessions use the same plain
+constraints, delay 0 on the port from its clock at the clk or hclk pin, with
+30 ps setup and 8 ps hold uncertainty. Setup and hold times are at the input
+port, clock to output at the output port, all in ps. ``make views`` writes
+the comparison to ``build/views/compare_SS.txt`` and ``compare_FF.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, figure
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - sym_i[0], setup
+     - gap
+     - gap
+     - gap
+     - gap
+   * - sym_i[0], hold
+     - gap
+     - gap
+     - gap
+     - gap
+   * - sym_valid, setup
+     - gap
+     - gap
+     - gap
+     - gap
+   * - dec_data[0], clock to output, max
+     - gap
+     - gap
+     - gap
+     - gap
+   * - dec_data[0], clock to output, min
+     - gap
+     - gap
+     - gap
+     - gap
+   * - ahb_hwdata[0], setup
+     - gap
+     - gap
+     - gap
+     - gap
+
+Gap: the comparison needs the recovered layout, which had not been built when
+these notes were written.
+
+The trial on the placed database, with estimated wires, found the models
+optimistic at the ports. A model holds one delay for each arc, the late one,
+so its minimum clock to output equals its maximum (dec_valid read 286 ps
+slower than flat timing at SS), and its hold times at the symbol inputs
+read 21 to 48 ps below flat timing. Hold at the block's ports must therefore
+be checked with flat timing, from the netlist and the SPEF, and not with the
+models. Setup figures of the models were within 26 ps of flat timing in the
+trial, also on the optimistic side.
+
+Vt mix and leakage
+==================
+
+Timing is closed first on cells of all three flavours. The recovery then moves
+each standard cell to the highest Vt (RVT, else LVT) that setup at SS and hold
+at SS, TT and FF allow in both modes, on the closed layout's extracted wires.
+The flavours share every cell's size, pins and routing obstructions, so no
+cell moves and no wire changes. The clock tree, the clock gates and the
+macros' leaf buffers keep their flavour, because the tree's balance and its
+clock-pin slews were set with them. The report
+(``pinnacle_ldpc_vt_leakage.rpt``) gives the TT leakage of the standard cells
+by flavour and by unit before and after, the cells moved, and the slack given
+up.
 
 Known limits
 ============

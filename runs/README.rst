@@ -33,4 +33,5 @@ second_pass        e6d1911   global route     +5.0      0         +5.8       0  
 second_pass        e6d1911   detailed, clean  +5.3      0         -          -         0       -
 second_pass        e6d1911   ECO, own timing  +16.7     0         -10.1      -         0       -
 second_pass        e6d1911   ECO, sign-off    +12.6     0         -18.2      -         0       -
+leakage_recovery   d3a685b   Vt swap, trial   +5.1      0         +8.5       -         -       -
 =================  ========  ===============  ========  ========  =========  ========  ======  ==========

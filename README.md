@@ -121,7 +121,7 @@ file.
 | tb/ | top-level testbench |
 | tests/cases/ | vectors from the model and the floorplan check's bad input |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | synthesis configuration and our own OpenROAD stages |
+| flow/ | synthesis configuration, our own OpenROAD stages, the leakage recovery and the hand-off views |
 | scripts/ | CI driver and the floorplan and scan check |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
@@ -134,14 +134,28 @@ a reason from a report, a review or a failing test.
 
 ## Sign-off
 
-`make signoff` rebuilds the flow from a clean checkout to GDS
-(`make -f flow/Makefile gds`), then runs our own checks of the laid-out block
-and the whole `signoff run`. Our own checks are the scan shift simulation of
-every chain (Verilator, about 11 minutes), the four-state reset simulation
-(Icarus, about 2 minutes), the three bad inputs that each must fail, the
-clock insertion, skew, Vt mix and utilization figures
-(`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
-the Vt swap (`scripts/leakage.tcl`).
+`make signoff` rebuilds the flow from a clean checkout to GDS, through the
+leakage recovery and the hand-off views (`make -f flow/Makefile gds leakage
+views`), then runs our own checks of both layouts and the whole `signoff run`
+of each: `signoff/pinnacle_ldpc.toml` for the closed layout and
+`signoff/pinnacle_ldpc_leakage.toml` for the recovered one, which must keep
+the closed layout's logic, pins, outline, placement and clock tree. Our own
+checks are the scan shift simulation of every chain (Verilator, about 11
+minutes), the four-state reset simulation (Icarus, about 2 minutes), the
+clock insertion, skew, Vt mix and utilization figures of both layouts
+(`scripts/block_figures.tcl`), standard-cell TT leakage of both, the
+recovered one below the closed one (`scripts/leakage.tcl`), and five bad
+inputs that each must fail (three of the simulations, the leakage comparison
+of the closed layout with itself, and a pair of masters of different sizes
+for the footprint check).
+
+The leakage recovery (`flow/leakage_eco.sh`) moves each standard cell of
+the final database to the highest Vt that setup at SS and hold at SS, TT and
+FF allow in both modes, in rounds of fresh sessions of one mode and one
+corner each. The clock tree, the clock gates and the macros' leaf buffers
+keep their flavour. The flavours share their footprint, so no wire moves.
+`make views` writes the hand-off views of the recovered database into
+`build/views/` (see the integration notes).
 
 On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
 with 12 threads (`ROUTE_THREADS`), and the full sign-off run 1 hour 38
@@ -194,10 +208,15 @@ Open:
   trial through the clock tree gave 532.2 ps of insertion and
   201.5 ps of skew and 6,810 hold buffers, so the change needs tree work
   before it goes in.
-- the Vt swap for leakage is off (`VT_SWAP=0`): its in-session slacks did not
-  return after cells were swapped and swapped back. In one OpenROAD session
-  the timer also did not follow the clock-slew repair's changes; each round
-  runs in a fresh session.
+- the leakage recovery and the views have run only in a trial on the
+  hold-repaired placed database, with estimated wires: 70,397 cells moved
+  and TT leakage fell from 460.5 to 79.8 uW, with 1.4% SLVT and 95.7% RVT
+  (record "Leakage recovery and hand-off views, trial"). They have not run
+  on a routed database, and the recovered layout has not been signed off.
+- the Liberty models are optimistic at the ports in that trial: their
+  minimum clock to output equals the maximum, and their hold times at the
+  symbol inputs read 21 to 48 ps below flat timing, so the integration notes
+  send the top to flat timing for hold.
 - the SRAMs are clocked after, not ahead of, their write-data registers, so
   their 50 ps of hold is met by hold buffers rather than by early clocking.
 - mutant survivors: a high bit of one of the demapper's odd multiples of y x n
