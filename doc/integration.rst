@@ -25,16 +25,16 @@ builds them into ``build/views/``, and none of them is committed.
      - Read back by
    * - layout
      - pinnacle_ldpc.gds
-     - KLayout
+     - KLayout, top cell and outline against the abstract
    * - abstract, with VDD and VSS pins on M9
      - pinnacle_ldpc.lef
      - OpenROAD, read_lef
    * - gate netlist, scan stitched, fill and taps left out
      - pinnacle_ldpc.v
-     - OpenROAD, as the port list of the comparison top
+     - OpenROAD, read_verilog and link_design against the kit's views
    * - parasitics at SS, TT and FF
      - pinnacle_ldpc_SS.spef, pinnacle_ldpc_TT.spef, pinnacle_ldpc_FF.spef
-     - OpenROAD, read_spef
+     - OpenROAD, read_spef on the netlist
    * - timing model, SS 0.63 V 100 C
      - pinnacle_ldpc_SS.lib
      - OpenROAD, read_liberty
@@ -48,8 +48,9 @@ builds them into ``build/views/``, and none of them is committed.
      - pinnacle_ldpc_vt_leakage.rpt
      - -
 
-The last column names the tool that read each view back. So far that was
-done only in a trial of the same scripts on the hold-repaired placed
+The last column names the tool that read each view back in ``make views``,
+where the comparison below times the netlist with the SPEF and links the
+models to the abstract. So far that was done only in a trial of the same scripts on the hold-repaired placed
 database (record *Leakage recovery and hand-off views, trial*), and no view
 of the recovered layout has been read back yet.
 

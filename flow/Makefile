@@ -184,12 +184,16 @@ VIEWS := $(ROOT)/build/views
 views: $(VIEWS)/pinnacle_ldpc.gds $(VIEWS)/pinnacle_ldpc.lef $(VIEWS)/pinnacle_ldpc.v \
   $(VIEWS)/pinnacle_ldpc_SS.spef $(VIEWS)/pinnacle_ldpc_TT.spef $(VIEWS)/pinnacle_ldpc_FF.spef \
   $(VIEWS)/pinnacle_ldpc_SS.lib $(VIEWS)/pinnacle_ldpc_FF.lib $(VIEWS)/pinnacle_ldpc_func.sdc $(VIEWS)/pinnacle_ldpc_shift.sdc \
-  $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt $(VIEWS)/pinnacle_ldpc_vt_leakage.rpt
-	@cat $(VIEWS)/clock_SS.txt $(VIEWS)/clock_FF.txt $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt
+  $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt $(VIEWS)/pinnacle_ldpc_vt_leakage.rpt $(VIEWS)/gds_check.txt
+	@cat $(VIEWS)/gds_check.txt $(VIEWS)/clock_SS.txt $(VIEWS)/clock_FF.txt $(VIEWS)/compare_SS.txt $(VIEWS)/compare_FF.txt
 
 $(VIEWS)/pinnacle_ldpc.gds: $(BUILD)/13_leakage.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+$(VIEWS)/gds_check.txt: $(VIEWS)/pinnacle_ldpc.gds $(VIEWS)/pinnacle_ldpc.lef $(ROOT)/flow/views_gds.py
+	klayout -b -rd gds=$(VIEWS)/pinnacle_ldpc.gds -rd lef=$(VIEWS)/pinnacle_ldpc.lef -r $(ROOT)/flow/views_gds.py > $@.tmp
+	mv $@.tmp $@
 
 $(VIEWS)/pinnacle_ldpc.lef $(VIEWS)/pinnacle_ldpc.v &: $(BUILD)/13_leakage.odb $(ROOT)/flow/views_layout.tcl $(COMMON)
 	@mkdir -p $(VIEWS)
@@ -215,7 +219,7 @@ $(VIEWS)/pinnacle_ldpc_%.sdc: $(ROOT)/constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/compare_%.txt: $(VIEWS)/pinnacle_ldpc_%.lib $(VIEWS)/pinnacle_ldpc.v $(ROOT)/flow/views_compare.tcl $(COMMON)
+$(VIEWS)/compare_%.txt: $(VIEWS)/pinnacle_ldpc_%.lib $(VIEWS)/pinnacle_ldpc.v $(VIEWS)/pinnacle_ldpc_%.spef $(ROOT)/flow/views_compare.tcl $(COMMON)
 	@$(call run,views_compare_$*_flat,env CORNER=$* SIDE=flat $(ECO_OPENROAD) $(ROOT)/flow/views_compare.tcl)
 	@$(call run,views_compare_$*_model,env CORNER=$* SIDE=model $(ECO_OPENROAD) $(ROOT)/flow/views_compare.tcl)
 

@@ -7,9 +7,12 @@ set side $::env(SIDE)
 set views $project_dir/build/views
 set figures_file $views/compare_${corner}_flat.txt
 
+# The flat side reads the hand-off netlist, as a top would
 if {$side eq "flat"} {
-  read_stage 13_leakage
+  read_physical_libraries
   read_timing_libraries $corner
+  read_verilog $views/pinnacle_ldpc.v
+  link_design pinnacle_ldpc
 } else {
   read_physical_libraries
   read_lef $views/pinnacle_ldpc.lef
@@ -75,7 +78,7 @@ if {$side eq "flat"} {
   set_timing_derate -late 1.05 -net_delay
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
-  read_spef $build_dir/13_leakage.spef
+  read_spef $views/pinnacle_ldpc_$corner.spef
 }
 
 # Port figures in ps: setup and hold time at an input, clock to output
