@@ -101,8 +101,12 @@ The views scripts ran on a copy of ``9_hold`` as ``13_leakage`` with a SPEF
 written from the placement estimate (``estimate_parasitics -spef_file``).
 The abstract has VDD and VSS on M9, the netlist has no fill or taps, both
 Liberty models were written in sessions of their own, and KLayout read the
-trial's GDS (298.944 x 198.72 um, 217 cell layouts). The comparison of the
-models with flat timing, under plain delays of 0 from the clock at its port:
+trial's GDS (``flow/views_gds.py``: top cell pinnacle_ldpc, 298.944 x
+198.72 um as in the abstract; with the abstract's width changed to 300 um it
+failed, as it must). The flat side of the comparison read the written
+netlist and SPEF and gave the same figures as the database had. The
+comparison of the models with flat timing, under plain delays of 0 from the
+clock at its port:
 
 =============================  =======  =======  =======  =======
 Port, figure (ps)              SS flat  SS lib   FF flat  FF lib
