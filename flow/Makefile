@@ -173,9 +173,16 @@ $(BUILD)/leakage_extract.inputs: $(BUILD)/13_leakage.odb $(ROOT)/flow/extract.tc
 $(BUILD)/13_leakage.spef: $(BUILD)/leakage_extract.inputs
 	@$(call run,13_extract,env STAGE=13_leakage $(ECO_OPENROAD) $(ROOT)/flow/extract.tcl)
 
-# The footprint check must refuse a pair of masters of different sizes
-.PHONY: footprint-case
+# Every flavour pair of the kit alike, and the check must refuse a pair of
+# masters of different sizes
+.PHONY: footprint-check footprint-case
+footprint-check:
+	@mkdir -p $(LOGS)
+	@$(call run,footprint,$(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl)
+	@tail -n 1 $(LOGS)/footprint.log
+
 footprint-case:
+	@mkdir -p $(LOGS)
 	! env PAIRS=$(ROOT)/tests/cases/footprint_pairs_unlike.txt $(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl > $(LOGS)/footprint_case.log 2>&1
 	grep "FAIL BUFx2_ASAP7_75t_R and BUFx3_ASAP7_75t_R differ" $(LOGS)/footprint_case.log
 

@@ -27,6 +27,8 @@ step tables make tables-check
 step bench make mutants
 step place make place
 step floorplan_check_bad_input make -f flow/Makefile check-floorplan-case
+step footprint_check make -f flow/Makefile footprint-check
+step footprint_check_bad_input make -f flow/Makefile footprint-case
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
