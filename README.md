@@ -109,7 +109,9 @@ mutants checks, takes the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), runs `signoff run --early` on the placed database and the
 floorplan and scan check, and shows that check failing once on a bad settings
-file.
+file. It also checks that the kit's Vt flavours of every cell share their
+footprint, which the leakage recovery relies on, and shows that check failing
+on a pair of masters of different sizes.
 
 ## Layout of the repository
 
