@@ -384,7 +384,9 @@ slower than flat timing at SS), and its hold times at the symbol inputs
 read 21 to 48 ps below flat timing. Hold at the block's ports must therefore
 be checked with flat timing, from the netlist and the SPEF, and not with the
 models. Setup figures of the models were within 26 ps of flat timing in the
-trial, also on the optimistic side.
+trial, also on the optimistic side, because the models leave out the 5%
+derates: their arcs came out the same with the SDC's derates and without
+them.
 
 Vt mix and leakage
 ==================

@@ -123,7 +123,11 @@ ahb_hwdata[0], setup           192.7    197.8    91.7     93.1
 The models are optimistic at the ports. They hold one delay for each arc,
 the late one, so the minimum clock to output equals the maximum (dec_valid
 reads 286 ps too slow at SS), and their hold times at the symbol inputs read
-21 to 48 ps below flat timing. The cause of the second was not found. A top
+21 to 48 ps below flat timing. The models also carry no on-chip variation:
+the SS model written from copies of the SDC without its derates, and without
+the port budgets' reference pins, had the same arcs to the last digit
+(sym_i[0] setup -76.2 ps, hold 119.0 and 127.5 ps). That accounts for much
+of the setup gap, but not for the hold gap, whose cause was not found. A top
 that takes hold at these ports from the models would miss it, so the
 integration notes send it to flat timing for hold.
 
