@@ -8,15 +8,13 @@ set views $project_dir/build/views
 set figures_file $views/compare_${corner}_flat.txt
 
 # The flat side reads the hand-off netlist, as a top would
+read_physical_libraries
+read_timing_libraries $corner
 if {$side eq "flat"} {
-  read_physical_libraries
-  read_timing_libraries $corner
   read_verilog $views/pinnacle_ldpc.v
   link_design pinnacle_ldpc
 } else {
-  read_physical_libraries
   read_lef $views/pinnacle_ldpc.lef
-  read_timing_libraries $corner
   read_liberty $views/pinnacle_ldpc_$corner.lib
 
   # A top with the block as its only cell, from the netlist's port list
@@ -67,9 +65,9 @@ foreach {port clock direction} $paths {
   }
 }
 
-# The flat block keeps its derates; the model has them in its arcs. Clocks
-# are propagated on both sides, since an ideal clock leaves out the model's
-# clock tree delay and the flat block's tree.
+# The flat block is timed with the derates that sign-off uses. Clocks are
+# propagated on both sides, since with an ideal clock the timer takes the
+# model's clock tree delay off its arcs.
 set_propagated_clock [all_clocks]
 if {$side eq "flat"} {
   set_timing_derate -early 0.95 -cell_delay
