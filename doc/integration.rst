@@ -98,8 +98,10 @@ at SS, all sinks included. The closed layout misses both on clk (420.9 ps and
 table below and not from the target.
 
 The equalizer and deframer flops are balanced to the clock arrival at the
-block's port registers. The table gives it at the clk and hclk pins, from
-the late arrival on the extracted wires of the recovered layout. The Vt
+block's port registers. The table gives it from the clk and hclk pins to the
+registers' clock pins, on the extracted wires of the recovered layout, each
+register's arrival taken midway between its early and late arrival as the
+port budgets' reference is. The spread is the latest less the earliest. The Vt
 recovery leaves every clock tree cell as it was, so these figures differ from
 the closed layout's only through the lighter clock pins of flops moved to RVT.
 
