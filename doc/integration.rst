@@ -50,9 +50,10 @@ builds them into ``build/views/``, and none of them is committed.
 
 The last column names the tool that read each view back in ``make views``,
 where the comparison below times the netlist with the SPEF and links the
-models to the abstract. So far that was done only in a trial of the same scripts on the hold-repaired placed
-database (record *Leakage recovery and hand-off views, trial*), and no view
-of the recovered layout has been read back yet.
+models to the abstract. So far that was done only in a trial of the same
+scripts on the hold-repaired placed database (record *Leakage recovery and
+hand-off views, trial*), and no view of the recovered layout has been read
+back yet.
 
 The kit's extraction rules hold a single RC corner, so the three SPEF files
 come from one extraction and are equal. Each timing model is written in a
@@ -386,7 +387,7 @@ slower than flat timing at SS), and its hold times at the symbol inputs
 read 21 to 48 ps below flat timing. Hold at the block's ports must therefore
 be checked with flat timing, from the netlist and the SPEF, and not with the
 models. Setup figures of the models were within 26 ps of flat timing in the
-trial, also on the optimistic side, because the models leave out the 5%
+trial, mostly on the optimistic side, since the models leave out the 5%
 derates: their arcs came out the same with the SDC's derates and without
 them.
 
