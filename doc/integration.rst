@@ -382,7 +382,7 @@ these notes were written.
 
 The trial on the placed database, with estimated wires, found the models
 optimistic at the ports. A model holds one delay for each arc, the late one,
-so its minimum clock to output equals its maximum (dec_valid read 286 ps
+so its minimum clock to output equals its maximum (dec_valid read 214 ps
 slower than flat timing at SS), and its hold times at the symbol inputs
 read 21 to 48 ps below flat timing. Hold at the block's ports must therefore
 be checked with flat timing, from the netlist and the SPEF, and not with the

@@ -97,32 +97,39 @@ ending register and the side loads first.
 Views
 =====
 
-The views scripts ran on a copy of ``9_hold`` as ``13_leakage`` with a SPEF
-written from the placement estimate (``estimate_parasitics -spef_file``).
-The abstract has VDD and VSS on M9, the netlist has no fill or taps, both
+``make -f flow/Makefile views`` ran on the trial's ``13_leakage`` (its
+database, GDS and report, with the SPEF written from the placement estimate
+by ``estimate_parasitics -spef_file``), in 5 minutes 50 seconds. The
+abstract has VDD and VSS on M9, the netlist has no fill or taps, both
 Liberty models were written in sessions of their own, and KLayout read the
-trial's GDS (``flow/views_gds.py``: top cell pinnacle_ldpc, 298.944 x
-198.72 um as in the abstract; with the abstract's width changed to 300 um it
-failed, as it must). The flat side of the comparison read the written
-netlist and SPEF and gave the same figures as the database had. The
+GDS back (``flow/views_gds.py``: top cell pinnacle_ldpc, 298.944 x 198.72 um
+as in the abstract; with the abstract's width changed to 300 um it failed,
+as it must). The flat side of the comparison read the written netlist and
+SPEF, and on ``9_hold`` gave the same figures as the database itself. The
 comparison of the models with flat timing, under plain delays of 0 from the
 clock at its port:
 
 =============================  =======  =======  =======  =======
 Port, figure (ps)              SS flat  SS lib   FF flat  FF lib
 =============================  =======  =======  =======  =======
-sym_i[0], setup                -47.0    -72.3    -98.0    -114.2
-sym_i[0], hold                 156.7    123.8    161.7    141.0
-sym_valid, hold                216.4    168.0    168.6    141.0
-dec_data[0], clock to q, max   488.5    478.1    308.8    300.0
-dec_data[0], clock to q, min   416.2    467.1    269.0    298.9
-dec_valid, clock to q, min     555.3    840.5    351.0    566.7
-ahb_hwdata[0], setup           192.7    197.8    91.7     93.1
+sym_i[0], setup                -21.8    -47.5    -86.3    -102.5
+sym_i[0], hold                 143.2    109.1    159.3    138.5
+sym_valid, hold                216.2    167.9    168.4    140.9
+dec_data[0], clock to q, max   533.0    523.7    322.7    314.1
+dec_data[0], clock to q, min   450.8    507.3    279.8    311.5
+dec_valid, clock to q, min     625.4    839.9    374.4    566.0
+ahb_hwdata[0], setup           254.3    256.7    112.9    113.3
 =============================  =======  =======  =======  =======
+
+The clock arrival, midway between early and late, averaged 314.5 ps at SS
+and 216.7 ps at FF over every clk register (the budgets' reference), and
+334.7 and 237.5 ps over the 167 registers that capture sym_*, which spread
+over 45 ps. These are placement-estimate figures of the trial, not of the
+hand-off layout.
 
 The models are optimistic at the ports. They hold one delay for each arc,
 the late one, so the minimum clock to output equals the maximum (dec_valid
-reads 286 ps too slow at SS), and their hold times at the symbol inputs read
+reads 214 ps too slow at SS), and their hold times at the symbol inputs read
 21 to 48 ps below flat timing. The models also carry no on-chip variation:
 the SS model written from copies of the SDC without its derates, and without
 the port budgets' reference pins, had the same arcs to the last digit
