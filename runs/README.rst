@@ -38,4 +38,5 @@ entry_gates          be811cb   placement        +3.6      0         -          -
 clock_tree_designed  af17136   placement        -18.4     -         -          -         -       -
 clock_tree_designed  af17136   clock tree       -36.2     -         -49.7 FF   -         -       -
 clock_tree_gated     c4223e4   clock tree       -137.5    -         -47.0 FF   -         -       -
+leakage_recovery     d3a685b   Vt swap, trial   +5.1      0         +8.5       -         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -38,6 +38,8 @@ step bench make mutants
 step gate_window make gate-window
 step place placement
 step floorplan_check_bad_input make -f flow/Makefile check-floorplan-case
+step footprint_check make -f flow/Makefile footprint-check
+step footprint_check_bad_input make -f flow/Makefile footprint-case
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -114,7 +114,10 @@ input (`make gate-window`, about 1.5 minutes), takes the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), runs `signoff run
 --early` on the placed database and the floorplan and scan check, and shows
-that check failing once on a bad settings file.
+that check failing once on a bad settings file. It also checks that the kit's
+Vt flavours of every cell share their footprint, which the leakage recovery
+relies on, and shows that check failing on a pair of masters of different
+sizes.
 
 ## Layout of the repository
 
@@ -126,7 +129,7 @@ that check failing once on a bad settings file.
 | tb/ | top-level testbench, reset and scan benches of the gate netlist, demapper gate monitor |
 | tests/cases/ | vectors from the model and the bad inputs of our own checks |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | synthesis configuration and our own OpenROAD stages |
+| flow/ | synthesis configuration, our own OpenROAD stages, the leakage recovery and the hand-off views |
 | scripts/ | CI driver, floorplan and scan check, netlist simulations, gate-window check |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
@@ -148,16 +151,30 @@ buffer is written in place instead of shifted.
 
 ## Sign-off
 
-`make signoff` rebuilds the flow from a clean checkout to GDS
-(`make -f flow/Makefile gds`), then runs our own checks of the laid-out block
-and the whole `signoff run`. Our own checks are the scan shift simulation of
-every chain (Verilator, about 11 minutes), the four-state reset simulation
-(Icarus, four cases: both resets from power-up in either order, and each
-reset alone after its domain's inputs were unknown, about 2.5 minutes), the
-five bad inputs that each must fail (about 20 minutes), the
-clock insertion, skew, Vt mix and utilization figures
-(`scripts/block_figures.tcl`), and standard-cell TT leakage before and after
-the Vt swap (`scripts/leakage.tcl`).
+`make signoff` rebuilds the flow from a clean checkout to GDS, through the
+leakage recovery and the hand-off views (`make -f flow/Makefile gds leakage
+views`), then runs our own checks of both layouts and the whole `signoff run`
+of each: `signoff/pinnacle_ldpc.toml` for the closed layout and
+`signoff/pinnacle_ldpc_leakage.toml` for the recovered one, which must keep
+the closed layout's logic, pins, outline, placement and clock tree. Our own
+checks are the scan shift simulation of every chain (Verilator, about 11
+minutes), the four-state reset simulation (Icarus, four cases: both resets
+from power-up in either order, and each reset alone after its domain's inputs
+were unknown, about 2.5 minutes), the
+clock insertion, skew, Vt mix and utilization figures of both layouts
+(`scripts/block_figures.tcl`), standard-cell TT leakage of both, the
+recovered one below the closed one (`scripts/leakage.tcl`), and five bad
+inputs that each must fail (three of the simulations, the leakage comparison
+of the closed layout with itself, and a pair of masters of different sizes
+for the footprint check).
+
+The leakage recovery (`flow/leakage_eco.sh`) moves each standard cell of
+the final database to the highest Vt that setup at SS and hold at SS, TT and
+FF allow in both modes, in rounds of fresh sessions of one mode and one
+corner each. The clock tree, the clock gates and the macros' leaf buffers
+keep their flavour. The flavours share their footprint, so no wire moves.
+`make views` writes the hand-off views of the recovered database into
+`build/views/` (see the integration notes).
 
 On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
 with 12 threads (`ROUTE_THREADS`), and the full sign-off run 1 hour 38
@@ -215,10 +232,15 @@ Open:
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s
   back to back), so its twelve runs take well over the 40 s that keeps
   gatesim and mutants quick (runs/entry_gates.rst).
-- the Vt swap for leakage is off (`VT_SWAP=0`): its in-session slacks did not
-  return after cells were swapped and swapped back. In one OpenROAD session
-  the timer also did not follow the clock-slew repair's changes; each round
-  runs in a fresh session.
+- the leakage recovery and the views have run only in a trial on the
+  hold-repaired placed database, with estimated wires: 70,397 cells moved
+  and TT leakage fell from 460.5 to 79.8 uW, with 1.4% SLVT and 95.7% RVT
+  (record "Leakage recovery and hand-off views, trial"). They have not run
+  on a routed database, and the recovered layout has not been signed off.
+- the Liberty models are optimistic at the ports in that trial: their
+  minimum clock to output equals the maximum, and their hold times at the
+  symbol inputs read 21 to 48 ps below flat timing, so the integration notes
+  send the top to flat timing for hold.
 - the SRAMs are clocked after, not ahead of, their write-data registers, so
   their 50 ps of hold is met by hold buffers rather than by early clocking.
 - mutant survivor: the demapper's gate enable stuck on changes no port, so
