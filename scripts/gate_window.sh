@@ -7,10 +7,10 @@ rm -rf "$build"
 mkdir -p "$build/models" "$build/good" "$build/bad"
 
 # Cell and macro models
-# The kit's fakeram models OR a write into the old word, so the copies here
-# write the word itself.
-cat > "$build/models/clock_gate.v" <<'EOF'
-module ICGx2_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+# Every clock-gate cell that ldpc_clock_gate may pick gets the same model
+for cell in ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx5_ASAP7_75t_SL; do
+    cat <<EOF
+module $cell (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
   input SE;
@@ -22,6 +22,9 @@ module ICGx2_ASAP7_75t_L (CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enabled;
 endmodule
 EOF
+done > "$build/models/clock_gate.v"
+# The kit's fakeram models OR a write into the old word, so the copies here
+# write the word itself.
 for macro in fakeram_256x64 fakeram_256x128; do
     sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
         "$FLOW_HOME/platforms/asap7/verilog/$macro.v" > "$build/models/$macro.v"
