@@ -7,88 +7,81 @@ max-log 256-QAM demapping, and releases 576 information bits every 1,920 cycles,
 300 Mb/s at 1.0 GHz. It is one flat ASAP7 block with five SRAM macros and an
 AHB-Lite control port on the 400 MHz fabric clock.
 
-![Placed block, cells coloured by unit](doc/layout_placed.png)
+![Routed block (third layout), cells coloured by unit](doc/layout_routed.png)
 
-The placed design: lanes in blue, shifters orange, record unit green, demapper
-red, output stage brown, macros grey (LLR and symbol memories on the west edge,
-posterior halves north and south of the demapper channel, record memory on the
-east edge).
+The routed design: lanes in blue, shifters orange, record unit green,
+demapper red, output stage brown, macros grey (LLR and symbol memories on the
+west edge, posterior halves north and south of the demapper channel, record
+memory on the east edge).
 
-The block is not signed off. It has been through every stage to GDS twice,
-and each layout through a full sign-off run in both modes at SS, TT and FF.
-The second layout (runs/second_pass.rst) meets setup in every mode and
-corner (+12.6 ps), routes clean, and passes DRC, LVS, IR drop, equivalence
-and gate-level simulation. It misses hold on a few input-port paths
-(scan_in[3] by 15.3 ps at FF and about 11 ps at SS and TT, rst_n by
-18.2 ps in shift mode at FF, four sym bits by up to 3.7 ps at FF), the
-slew limit on 3 pins by up to 13 ps, the
-clock-pin slew limit on 76 pins (86.7 ps at TT against 60), and the port
-skew limit on one register (70.1 ps against 50). The clock tree misses its
-insertion and skew targets. Since then the RTL has changed once, to clock
-the lanes' stored registers per entry (see RTL freeze). That RTL passes the
-bench, coverage and mutants and synthesizes to 125,929 logic cells. It has
-been taken through placement only, where equivalence with synthesis, the RTL
-proof, gate-level simulation and the scan shift and reset simulations pass
-(runs/entry_gates.rst).
+The block is not signed off. The RTL of the laid-out design has been through
+every stage to GDS three times, and each layout through a full sign-off run
+in both modes at SS, TT and FF. The third layout (runs/third_pass.rst, flow
+of commit 96b3efc, sign-off run on dc4531b) SO_SUMMARY
 
-![Routed block, cells coloured by unit](doc/layout_routed.png)
+Main has moved on since that layout, and none of the following has been
+routed yet. The RTL now clocks the lanes' Q store and the record sets per
+entry (125,929 logic cells against 152,543, die 53,857 um2 against 59,406 at
+48% starting utilization; bench, coverage, mutants, equivalence, gate-level,
+scan and reset simulations pass, runs/entry_gates.rst). The lanes are placed
+as an ordered array and clk is distributed by a tree of our own, which reads
+349.9 ps of insertion and 66.0 ps of skew at the tree stage on the placement
+estimate with the entry gates (runs/clock_tree_gated.rst), against 444.6 and
+139.0 ps for the builder's tree on the old RTL. The leakage recovery, its own
+sign-off configuration and the hand-off views are part of `make signoff`;
+the recovery has run on the third layout (runs/leakage_recovery.rst), its
+layout has not been signed off.
+
+![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
 ![Static drop on VDD, blue low to red high (8.4 mV worst, second layout)](doc/ir_vdd.png)
 
-![Global-route guide density, blue low to red high](doc/congestion.png)
+![Global-route guide density, blue low to red high (second layout)](doc/congestion.png)
 
 ## Targets and results
 
-The second layout comes from the flow at commit e6d1911 (RTL unchanged since
-64eb97d) through routing, with the setup ECO of `flow/eco.tcl`; its sign-off
-column is `signoff run signoff/pinnacle_ldpc.toml --record` on that layout
-(runs/signoff.csv), and its timing rows were also read by a run with
-`--only slack,clocks,electrical` on the ECO database before fill. The first
-layout's column is the full run of runs/first_layout.rst, from the flow at
-commit ef83f6d on an earlier machine of this kind. Timing is at SS 0.63 V
-100 C (setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps
-hold uncertainty. The SRAM timing views are typical only, so every SRAM
-figure is an estimate.
+The third layout comes from the flow at commit 96b3efc (RTL unchanged since
+64eb97d) through routing and the setup ECO of `flow/eco.tcl`, run on an empty
+build folder. Its sign-off column is `signoff run signoff/pinnacle_ldpc.toml
+--record` on commit dc4531b (runs/signoff.csv), which differs from 96b3efc
+in tests and documents only. The second layout's column is the full run of
+runs/second_pass.rst (flow of e6d1911). Timing is at SS 0.63 V 100 C (setup)
+and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold uncertainty.
+The SRAM timing views are typical only, so every SRAM figure is an estimate.
 
-| Item | Target | First layout | Second layout |
+| Item | Target | Second layout | Third layout |
 |---|---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`) | same RTL |
-| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | pass, 16 of 16 items |
-| coverage, lines and branches | 90% | pass | pass |
-| mutants | 26 of 30, 14 of 20 control | pass | pass |
-| equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
-| RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
-| gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
-| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
-| cells at synthesis | at most 1.5 x 155,000 planned logic cells | 152,540 (open at the time) | 152,540 (open at the time); 125,929 with entry gates (be811cb, not laid out) |
-| cells, routed | - | 181,440 | 177,651 |
-| hold buffers | - | 11,655 | about 7,050 |
-| placement, grid, macros | pass | pass | pass |
-| detailed route | clean | 0 after 8 passes, 1,228,282 um, 3 h 5 min | 0 after 8 passes, 1,240,881 um, 1,946,664 vias, 1 h 29 min, 33.3 GB peak |
-| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | pass, 3 of 3 and 7 of 7 (DRC on the windows signoff samples) |
-| power on the workload | - | pass, 4 of 4 (97.2 mW) | pass, 4 of 4 (97.9 mW) |
-| static IR drop | <= 2% per rail | VDD 1.89%, VSS 0.78% | VDD 8.4 mV (1.20%), VSS 5.5 mV (0.78%) |
-| setup, worst over modes and corners | WNS >= 0 | -20.3 ps (func SS) | +12.6 ps |
-| hold | >= 0 at SS, TT, FF | -2.9 ps func FF; -40.2 ps shift SS (rst_n) | -15.3 ps func FF (scan_in[3], 5 endpoints); -18.2 ps shift FF (rst_n, 6 endpoints) |
-| slew and capacitance | Liberty's and the SDC's limits | 66 pins over 320 ps (worst 399.8 ps); 1 pin 0.7 fF over | 3 pins over 320 ps (worst 333.0 ps) |
-| clock-pin slew at TT | <= 60 ps | 819 of 27,161 pins over (228.2 ps) | 76 of 27,161 pins over (86.7 ps) |
-| port registers near the mean clock arrival | within 50 ps | pass | one register 70.1 ps off at SS |
-| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 431.4 ps | 420.9 ps |
-| clock skew at SS, clk, all sinks | <= 80 ps | 151.1 ps | 144.6 ps |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 139.3 ps, 24.4 ps | 138.6 ps, 23.3 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 20.5% SLVT, 59.2% RVT | 21.0% SLVT, 57.9% RVT, 21.1% LVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | before and after recovery | 456.8 uW; no recovery run | 461.3 uW; no recovery run |
-| outline | 3:2 at 48% starting utilization | die 298.94 x 198.72 um (59,406 um2), core 294.6 x 194.4 um | same |
-| utilization, routed | - | 54.2% | 53.8% |
-| scan | 16 chains, 15 balanced on clk, one on hclk | every chain shifts through (`scripts/netlist_sim/netlist_sim.sh scan`) | pass, 16 chains, 27,149 flops, 54,298 bits |
-| four-state reset | no control output unknown after reset | pass (`netlist_sim.sh reset`) | pass |
+| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | SO_BENCH |
+| coverage, lines and branches | 90% | pass | SO_COVERAGE |
+| mutants | 26 of 30, 14 of 20 control | pass | SO_MUTANTS |
+| equivalence, final netlist against synthesis | proved | pass, 6 of 6 | SO_EQUIV |
+| RTL proof of the final netlist | proved | pass, 6 of 6 | SO_RTL |
+| gate-level simulation | 24 runs | pass, 24 of 24 | SO_GATESIM |
+| structure and crossings | pass | pass, 7 of 7 each | SO_STRUCT |
+| logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | SO_SIZE |
+| cells, routed | - | 177,651 | 178,005 |
+| detailed route | clean | 0 after 8 passes, 1,240,881 um, 1 h 29 min | 0 after 8 passes, 1,239,315 um, 1,951,296 vias, 3 h 35 min beside other runs, 33.6 GB peak |
+| placement, grid, macros | pass | pass | SO_PLACEMENT |
+| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | SO_DRCLVS |
+| power on the workload | - | 97.9 mW | SO_POWER |
+| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | SO_IR |
+| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | SO_SETUP |
+| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | SO_HOLD |
+| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | SO_SLEW |
+| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | SO_CLKSLEW |
+| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | SO_PORTSKEW |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 420.9 ps | 409.6 ps |
+| clock skew at SS, clk, all sinks | <= 80 ps | 144.6 ps | 128.3 ps |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.6 ps, 23.3 ps | 138.1 ps, 24.6 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.0% SLVT, 57.9% RVT | 21.0% SLVT, 57.6% RVT, 21.4% LVT |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | LEAK_ROW |
+| outline | 3:2 at 48% starting utilization, die at most 59,407 um2 | die 298.94 x 198.72 um (59,406 um2) | same |
+| utilization, routed | - | 53.8% | 53.9% |
+| scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | OWN_SCAN |
+| four-state reset | no control output unknown after reset | pass, one order | OWN_RESET |
 
-The first full run ended SIGNOFF FAIL. The second ended SIGNOFF OPEN: 24
-checks passed, and size, slack, clocks and electrical are open, each with
-its figure in signoff/pending; frozen, antenna, rebuilt, levels and faults
-do not apply, and record was not judged since the run wrote the record
-(runs/signoff.csv: 97.9 mW on the workload, setup +12.6 ps, hold -18.2 ps,
-1,240,880 um of wire). The block is not signed off.
+SO_VERDICT
 
 ## Required tools
 
@@ -176,71 +169,71 @@ keep their flavour. The flavours share their footprint, so no wire moves.
 `make views` writes the hand-off views of the recovered database into
 `build/views/` (see the integration notes).
 
-On this machine the detailed route takes about 1 hour 30 minutes and 33 GB
-with 12 threads (`ROUTE_THREADS`), and the full sign-off run 1 hour 38
-minutes, most of it in the routing check. After the route, `flow/eco.tcl` swaps the logic of failing
-setup paths to SLVT on the extracted wires, and fill and GDS follow from its
-database. `HOLD_ECO=1` adds `flow/eco_hold.tcl`, which buffers the input-port
-paths that miss hold at FF and routes their nets again; it is off by
-default, since its route has not yet ended clean.
+On this machine the detailed route takes 1 hour 30 minutes alone and 3 hours
+35 minutes beside other runs, with a peak of 33.6 GB at 12 threads
+(`ROUTE_THREADS`), and the full sign-off run about 1 hour 40 minutes. After
+the route, `flow/eco.tcl` swaps the logic of failing setup paths to SLVT on
+the extracted wires, and fill and GDS follow from its database.
 
 Hold is repaired one mode and one corner a session (`flow/repair_hold.tcl`,
 `flow/grt_hold.tcl`), as sign-off times it: with SS and FF in one session
 the port budgets refer to a register that suits both corners, and the
-inputs' hold at FF is misread (runs/second_pass.rst).
+inputs' hold at FF is misread (runs/second_pass.rst). Those sessions see
+every input's minimum delay 20 to 25 ps earlier than the SDC gives it, for
+the hold that input-port paths lose from the global routes to sign-off
+(runs/third_pass.rst).
 
 ## What is closed and what is open
 
 Closed:
 
-- specification, interface, design review table with both review rounds
+- specification, interface, design review table with three review rounds
+  (the last on the entry gates and the clock plan, CG-1 to CG-10)
 - reference model with error rates at 21.0, 21.25 and 21.5 dB (runs/model_error_rate.rst)
 - full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
-  and mutants pass and run in CI
-- two passes to GDS: floorplan, power grid, scan chains, placement, clock
-  tree, repair at SS and FF, global routing without overflow, detailed
-  routing to zero violations, fill and GDS
-- on the second layout: setup in both modes at every corner; equivalence
-  with synthesis, the RTL proof, gate-level simulation, structure and
-  crossings; DRC, LVS, grid, placement, macros, power and IR drop; every
-  chain shifts through and no control output is unknown after reset
+  and mutants pass and run in CI; both earlier mutant survivors now fail a
+  check of ours (runs/survivors_and_resets.rst)
+- three passes to GDS on the RTL of 64eb97d: floorplan, power grid, scan
+  chains, placement, clock tree, repair at SS and FF, global routing without
+  overflow, detailed routing to zero violations, fill and GDS
+- CLOSED_SO
+- cell count: sign-off's size check passes (152,540 logic cells on the
+  laid-out RTL, 125,929 with the entry gates)
+- the entry clock gates in the RTL, with equivalence, gate-level, scan shift
+  and reset simulations on their placed netlist (runs/entry_gates.rst)
+- the four-state reset simulation covers both resets in either order and
+  each alone
 
 Open:
 
-- hold on input-port paths of the second layout: scan_in[3] (-15.3 ps at
-  FF, also -10.4 at SS and -11.4 at TT), rst_n in shift mode (-18.2 ps at
-  FF) and four sym bits (-3.7 to -0.6 ps at FF). Register-to-register hold
-  is met. Our own FF timing reads these paths about 8 ps better than
-  sign-off. `flow/eco_hold.tcl` buffers them (18 buffers), but its
-  incremental route stopped at 149 violations, 139 of them between clock
-  nets and the rails, which the first route did not have; the cause was not
-  found (runs/second_pass.rst).
-- slew: 3 pins at up to 333.0 ps against 320 ps at SS, in the back shifter.
-- clock-pin slew: 76 of 27,161 pins over 60 ps at TT (86.7 ps), down from
-  819 (228.2 ps) by the leaf splitting of `flow/clock_slew.tcl`; one port
-  register 70.1 ps from the mean arrival against 50 ps.
-- clock tree: 420.9 ps of insertion and 144.6 ps of skew on clk against 350
-  and 80 ps (runs/clock_tree.rst, runs/clock_tree_own.rst). Eight tries at
-  our own tree did not beat the builder's on both figures.
-- the entry clock gates (be811cb) are in the RTL but not yet in a layout:
-  the clock tree of the specification (lane buffers, taps sized per tile,
-  gate copies) is not built, so their insertion, skew and hold across clock
-  branches are estimates. The trial with gates from synthesis gave 532.2 ps
-  of insertion, 201.5 ps of skew and 6,810 hold buffers with the builder's
-  own tree (runs/clock_gating_synthesis.rst).
+OPEN_SO
+- clock tree: the third layout's builder tree reads 409.6 ps of insertion
+  and 128.3 ps of skew on clk against 350 and 80 ps. The designed tree with
+  the lane array reads 366.8 / 70.7 ps at the tree stage on the old RTL
+  (runs/clock_tree_designed.rst) and 349.9 / 66.0 ps with the entry gates
+  (runs/clock_tree_gated.rst), on the placement estimate; neither has been
+  routed. Its limiting cause is the trunk and H-tree (tap outputs at 224 to
+  238 ps), whose wire is estimated on M5 while it is routed double width on
+  M6 and M7. With the entry gates, 2,639 register clock pins read over the
+  flow's 50 ps at SS (worst 57.6 ps) behind ICGx5 gates of 28 to 31
+  registers, and setup before repair is -137.5 ps on a shifter gate copy's
+  enable.
+- the entry gates, the designed tree and the lane array are on main but not
+  yet in a routed layout, so hold across clock branches, gate delays after
+  routing and the hold-buffer count are estimates.
 - the RTL bench runs about six times slower with the entry gates, since the
-  simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s
-  back to back), so its twelve runs take well over the 40 s that keeps
-  gatesim and mutants quick (runs/entry_gates.rst).
-- the leakage recovery and the views have run only in a trial on the
-  hold-repaired placed database, with estimated wires: 70,397 cells moved
-  and TT leakage fell from 460.5 to 79.8 uW, with 1.4% SLVT and 95.7% RVT
-  (record "Leakage recovery and hand-off views, trial"). They have not run
-  on a routed database, and the recovered layout has not been signed off.
+  simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
+  and CI takes about 24 minutes (a clean clone with an empty HOME, beside a
+  sign-off run) against its 20-minute aim.
+- the leakage recovery ran on the third layout, but its layout has not been
+  signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views
+  have been built only in a trial on a placed database (runs/leakage_recovery.rst).
 - the Liberty models are optimistic at the ports in that trial: their
   minimum clock to output equals the maximum, and their hold times at the
   symbol inputs read 21 to 48 ps below flat timing, so the integration notes
   send the top to flat timing for hold.
+- scan chain ends: heads and tails lie 2.7 to 171 um from their pins on the
+  lane-array placement, since the pins of one chain are placed far apart.
 - the SRAMs are clocked after, not ahead of, their write-data registers, so
   their 50 ps of hold is met by hold buffers rather than by early clocking.
 - mutant survivor: the demapper's gate enable stuck on changes no port, so
@@ -252,13 +245,3 @@ Open:
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
-- `flow/cts_tree.tcl` repeats the macro hookup of `flow/cts.tcl` (about 30
-  lines), since it is kept as an alternative to it.
-- the stage scripts repeat their preambles (libraries, constraints,
-  parasitic estimates), the legalisation lines, and route.tcl's gcell-grid
-  reset (in eco_hold.tcl); `duplicates --change --base ef83f6d` lists ten
-  such pairs. Moving them into flow/common.tcl changes the input of every
-  stage, so it waits for a pass that reruns them anyway.
-- the checks on the second layout's netlist before routing (equiv, rtl,
-  structure, crossings, gatesim on `10_grt`) and the full sign-off run on
-  the final layout were separate runs; the full run is the one recorded.
