@@ -38,5 +38,8 @@ entry_gates          be811cb   placement        +3.6      0         -          -
 clock_tree_designed  af17136   placement        -18.4     -         -          -         -       -
 clock_tree_designed  af17136   clock tree       -36.2     -         -49.7 FF   -         -       -
 clock_tree_gated     c4223e4   clock tree       -137.5    -         -47.0 FF   -         -       -
+third_pass           96b3efc   global route     +10.6     0         +2.9       0         -       -
+third_pass           96b3efc   detailed, clean  +6.4      0         -0.9       -         0       -
+third_pass           96b3efc   ECO, own timing  +13.5     0         -0.9       -         0       -
 leakage_recovery     d3a685b   Vt swap, trial   +5.1      0         +8.5       -         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

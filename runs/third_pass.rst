@@ -74,9 +74,30 @@ the tracks, 1,558,871 um.
 Detailed route
 ==============
 
-ROUTE_PLACEHOLDER
+``make -f flow/Makefile gds`` from ``10_grt`` (12 threads, doubled gcells,
+64 passes at most) ended clean after eight passes, in 3 hours 35 minutes with
+a peak of 33.6 GB. The machine was shared with four other jobs for most of
+it (a load of 17 to 23 on 15 cores), so the time does not compare with the
+second layout's 1 hour 29 minutes::
+
+  violations by pass: 63,293  9,814  9,290  439  28  2  2  0
+  Total wire length = 1239315 um.
+  Total number of vias = 1951296.
+
+On the extracted wires, both corners in one session, the ECO read setup
++6.4 ps and hold -0.9 ps, and put 3 cells on the worst setup paths to SLVT
+(setup +13.5 ps). Fill, the final database and the GDS followed.
+
+Own checks of the final layout (``scripts/block_figures.tcl``, extracted
+wires at SS): clk insertion 409.6 ps and skew 128.3 ps (second layout
+420.9 and 144.6 ps), hclk 138.1 and 24.6 ps; 178,005 cells, 21.0% SLVT,
+57.6% RVT, 21.4% LVT; utilization 53.9%. Our scan shift simulation passes (16 chains,
+27,149 flops, 54,298 bits compared), and the four-state reset simulation
+passes 4 of 4 cases.
 
 Sign-off run
 ============
 
-SIGNOFF_PLACEHOLDER
+The full run (``signoff run signoff/pinnacle_ldpc.toml --record`` on commit
+dc4531b) had not ended when this record was written. Size, design, bench,
+structure, coverage, equivalence, mutants and the RTL proof passed in it.

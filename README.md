@@ -15,9 +15,8 @@ west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
 The block is not signed off. The RTL of the laid-out design has been through
-every stage to GDS three times, and each layout through a full sign-off run
-in both modes at SS, TT and FF. The third layout (runs/third_pass.rst, flow
-of commit 96b3efc, sign-off run on dc4531b) SO_SUMMARY
+every stage to GDS three times. The third layout (runs/third_pass.rst, flow
+of commit 96b3efc, sign-off run on dc4531b) routes clean and passes our own scan shift and four-state reset simulations. Its full sign-off run in both modes at SS, TT and FF had not ended when this was written: size, design, bench, structure, coverage, equivalence, mutants and the RTL proof pass in it, and the rest is not yet judged. The second layout's run (runs/second_pass.rst) is the last complete one. The third layout's clock tree is still the builder's and misses the insertion and skew targets.
 
 Main has moved on since that layout, and none of the following has been
 routed yet. The RTL now clocks the lanes' Q store and the record sets per
@@ -29,8 +28,7 @@ as an ordered array and clk is distributed by a tree of our own, which reads
 estimate with the entry gates (runs/clock_tree_gated.rst), against 444.6 and
 139.0 ps for the builder's tree on the old RTL. The leakage recovery, its own
 sign-off configuration and the hand-off views are part of `make signoff`;
-the recovery has run on the third layout (runs/leakage_recovery.rst), its
-layout has not been signed off.
+the recovery is running on the third layout and has not reported yet, and no recovered layout has been signed off.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
@@ -52,36 +50,36 @@ The SRAM timing views are typical only, so every SRAM figure is an estimate.
 | Item | Target | Second layout | Third layout |
 |---|---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`) | same RTL |
-| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | SO_BENCH |
-| coverage, lines and branches | 90% | pass | SO_COVERAGE |
-| mutants | 26 of 30, 14 of 20 control | pass | SO_MUTANTS |
-| equivalence, final netlist against synthesis | proved | pass, 6 of 6 | SO_EQUIV |
-| RTL proof of the final netlist | proved | pass, 6 of 6 | SO_RTL |
-| gate-level simulation | 24 runs | pass, 24 of 24 | SO_GATESIM |
-| structure and crossings | pass | pass, 7 of 7 each | SO_STRUCT |
-| logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | SO_SIZE |
+| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | pass, 16 of 16 items |
+| coverage, lines and branches | 90% | pass | pass |
+| mutants | 26 of 30, 14 of 20 control | pass | pass |
+| equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
+| RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
+| gate-level simulation | 24 runs | pass, 24 of 24 | not yet judged |
+| structure and crossings | pass | pass, 7 of 7 each | structure pass, 7 of 7; crossings not yet judged |
+| logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | 152,540, pass |
 | cells, routed | - | 177,651 | 178,005 |
 | detailed route | clean | 0 after 8 passes, 1,240,881 um, 1 h 29 min | 0 after 8 passes, 1,239,315 um, 1,951,296 vias, 3 h 35 min beside other runs, 33.6 GB peak |
-| placement, grid, macros | pass | pass | SO_PLACEMENT |
-| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | SO_DRCLVS |
-| power on the workload | - | 97.9 mW | SO_POWER |
-| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | SO_IR |
-| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | SO_SETUP |
-| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | SO_HOLD |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | SO_SLEW |
-| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | SO_CLKSLEW |
-| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | SO_PORTSKEW |
+| placement, grid, macros | pass | pass | not yet judged |
+| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | not yet judged |
+| power on the workload | - | 97.9 mW | not yet judged |
+| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | not yet judged |
+| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | not yet judged (own timing after the ECO +13.5 ps) |
+| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | not yet judged |
+| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | not yet judged |
+| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | not yet judged |
+| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | not yet judged |
 | clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 420.9 ps | 409.6 ps |
 | clock skew at SS, clk, all sinks | <= 80 ps | 144.6 ps | 128.3 ps |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.6 ps, 23.3 ps | 138.1 ps, 24.6 ps |
 | Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.0% SLVT, 57.9% RVT | 21.0% SLVT, 57.6% RVT, 21.4% LVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | LEAK_ROW |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | not yet measured |
 | outline | 3:2 at 48% starting utilization, die at most 59,407 um2 | die 298.94 x 198.72 um (59,406 um2) | same |
 | utilization, routed | - | 53.8% | 53.9% |
-| scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | OWN_SCAN |
-| four-state reset | no control output unknown after reset | pass, one order | OWN_RESET |
+| scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | pass, 16 chains, 27,149 flops, 54,298 bits |
+| four-state reset | no control output unknown after reset | pass, one order | pass, 4 of 4 cases |
 
-SO_VERDICT
+The third layout's sign-off run had not ended when these figures were written, so its verdict is not recorded here. The block is not signed off.
 
 ## Required tools
 
@@ -196,7 +194,7 @@ Closed:
 - three passes to GDS on the RTL of 64eb97d: floorplan, power grid, scan
   chains, placement, clock tree, repair at SS and FF, global routing without
   overflow, detailed routing to zero violations, fill and GDS
-- CLOSED_SO
+- on the third layout: every chain shifts through, no control output is unknown after reset in four reset cases, and sign-off's size, bench, coverage, mutants, equivalence and RTL proof pass
 - cell count: sign-off's size check passes (152,540 logic cells on the
   laid-out RTL, 125,929 with the entry gates)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
@@ -206,7 +204,7 @@ Closed:
 
 Open:
 
-OPEN_SO
+- the third layout's full sign-off run: not ended when this was written; hold on input-port paths, slew, clock-pin slew and port skew were the second layout's misses (runs/second_pass.rst), and the third layout repairs the first two with margins (runs/third_pass.rst).
 - clock tree: the third layout's builder tree reads 409.6 ps of insertion
   and 128.3 ps of skew on clk against 350 and 80 ps. The designed tree with
   the lane array reads 366.8 / 70.7 ps at the tree stage on the old RTL
@@ -223,11 +221,9 @@ OPEN_SO
   routing and the hold-buffer count are estimates.
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
-  and CI takes about 24 minutes (a clean clone with an empty HOME, beside a
-  sign-off run) against its 20-minute aim.
-- the leakage recovery ran on the third layout, but its layout has not been
-  signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views
-  have been built only in a trial on a placed database (runs/leakage_recovery.rst).
+  and CI took 34 minutes on a clean clone with an empty HOME (beside a
+  sign-off run and the leakage recovery), against its 20-minute aim.
+- the leakage recovery has run only in a trial on the hold-repaired placed database (70,397 cells moved, TT leakage 460.5 to 79.8 uW on estimated wires, runs/leakage_recovery.rst); its run on the third layout had not ended, no recovered layout has been signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views have been built only in that trial.
 - the Liberty models are optimistic at the ports in that trial: their
   minimum clock to output equals the maximum, and their hold times at the
   symbol inputs read 21 to 48 ps below flat timing, so the integration notes
