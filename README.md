@@ -241,3 +241,8 @@ Open:
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
+- `duplicates` on this pass's change lists five pairs: the clock-gate model
+  of `scripts/gate_window.sh` and of the netlist simulations' cell models,
+  the port list of the reset bench and of the top-level bench, two steps of
+  `flow/cts.tcl`, and the netlist export of the views and of the netlist
+  simulations.
