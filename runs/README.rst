@@ -42,4 +42,5 @@ third_pass           96b3efc   global route     +10.6     0         +2.9       0
 third_pass           96b3efc   detailed, clean  +6.4      0         -0.9       -         0       -
 third_pass           96b3efc   ECO, own timing  +13.5     0         -0.9       -         0       -
 leakage_recovery     d3a685b   Vt swap, trial   +5.1      0         +8.5       -         -       -
+leakage_recovery     28f8117   Vt swap, routed  +5.2      0         -2.2       -         0       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -138,10 +138,57 @@ of the setup gap, but not for the hold gap, whose cause was not found. A top
 that takes hold at these ports from the models would miss it, so the
 integration notes send it to flat timing for hold.
 
+On the third layout
+===================
+
+The recovery then ran on the third layout (runs/third_pass.rst), with the
+scripts of commit 28f8117 and three sessions at a time: the rounds on the
+ECO database ``11_eco`` with the route's extraction (``LEAKAGE_START=11_eco
+SPEF=11_route.spef LEAKAGE_JOBS=3 flow/leakage_eco.sh``), then
+``flow/leakage_final.tcl`` on the filled ``12_final``, the GDS and the
+extraction of ``13_leakage``. Six rounds took 1 hour 23 minutes beside the
+sign-off run and a CI run, and the last was clean with 70,165 swaps::
+
+  round 2: 90 misses, 93 rejects, 0 unexplained, 9960 proposals
+  round 4: 496 misses, 794 rejects, 0 unexplained, 0 proposals
+  round 5: 3 misses, 11 rejects, 0 unexplained, 0 proposals
+  round 6: 0 misses, 0 rejects, 0 unexplained, 0 proposals
+
+========================  ==========  ==========  =========  =========
+TT leakage, uW            Before      After       Cells      Cells
+                                                  before     after
+========================  ==========  ==========  =========  =========
+SLVT                      373.0       56.2        37,419     2,547
+LVT                       82.1        9.2         38,023     6,379
+RVT                       8.0         18.8        102,563    169,079
+standard cells            463.1       84.3        178,005    178,005
+========================  ==========  ==========  =========  =========
+
+By unit, the lanes went from 132.2 to 9.1 uW and the shifters from 72.0 to
+2.8 uW. The clock gates (1.0 to 0.9 uW) and the top level's cells, which hold
+the clock tree (125.5 to 58.1 uW), keep most of theirs, since the tree is
+never swapped. The Vt mix after is 1.4% SLVT, 3.6% LVT and 95.0% RVT. Our own
+slacks, one mode and corner a session on the route's extraction:
+
+==========  ============  ===========  ===========  ==========
+Session     Setup before  Setup after  Hold before  Hold after
+==========  ============  ===========  ===========  ==========
+func SS     13.5          5.2          17.7         33.5
+func TT     149.9         150.3        9.9          16.7
+func FF     205.5         205.9        -0.9         2.8
+shift FF    1,657.8       1,651.4      -2.8         -2.2
+==========  ============  ===========  ===========  ==========
+
+So 8.3 ps of setup at SS was given up, and hold at FF improved, since RVT
+cells are slower. Shift FF keeps the closed layout's own miss (rst_n into
+the reset synchronizer), which the recovery's floor does not let it worsen.
+
 Not run
 =======
 
-Nothing here ran on a routed database: the recovery, the final stage's GDS
-and SPEF, and the views on extracted wires wait for ``12_final.odb`` and
-``11_eco.spef``. The full sign-off run of the recovered layout
-(``signoff/pinnacle_ldpc_leakage.toml``) has not been run.
+The views have not been built from the third layout's recovered database,
+so the views on extracted wires and the model-against-flat table of the
+integration notes are still from the trial. The full sign-off run of the
+recovered layout (``signoff/pinnacle_ldpc_leakage.toml``) has not been run,
+and our own Vt-mix and leakage figures of ``13_leakage`` are the recovery's
+report above, not a run of ``scripts/block_figures.tcl``.

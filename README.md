@@ -28,7 +28,7 @@ as an ordered array and clk is distributed by a tree of our own, which reads
 estimate with the entry gates (runs/clock_tree_gated.rst), against 444.6 and
 139.0 ps for the builder's tree on the old RTL. The leakage recovery, its own
 sign-off configuration and the hand-off views are part of `make signoff`;
-the recovery is running on the third layout and has not reported yet, and no recovered layout has been signed off.
+the recovery has run on the third layout (TT standard-cell leakage 463.1 to 84.3 uW, 95.0% RVT, setup at SS +13.5 to +5.2 ps in our own timing, runs/leakage_recovery.rst), but the recovered layout has not been signed off.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
@@ -73,7 +73,7 @@ The SRAM timing views are typical only, so every SRAM figure is an estimate.
 | clock skew at SS, clk, all sinks | <= 80 ps | 144.6 ps | 128.3 ps |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.6 ps, 23.3 ps | 138.1 ps, 24.6 ps |
 | Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.0% SLVT, 57.9% RVT | 21.0% SLVT, 57.6% RVT, 21.4% LVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | not yet measured |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | 463.1 uW closed; 84.3 uW after the recovery, 70,165 cells moved (runs/leakage_recovery.rst) |
 | outline | 3:2 at 48% starting utilization, die at most 59,407 um2 | die 298.94 x 198.72 um (59,406 um2) | same |
 | utilization, routed | - | 53.8% | 53.9% |
 | scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | pass, 16 chains, 27,149 flops, 54,298 bits |
@@ -223,7 +223,7 @@ Open:
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
   sign-off run and the leakage recovery), against its 20-minute aim.
-- the leakage recovery has run only in a trial on the hold-repaired placed database (70,397 cells moved, TT leakage 460.5 to 79.8 uW on estimated wires, runs/leakage_recovery.rst); its run on the third layout had not ended, no recovered layout has been signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views have been built only in that trial.
+- the recovered third layout has not been signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views have been built only in a trial on a placed database (runs/leakage_recovery.rst).
 - the Liberty models are optimistic at the ports in that trial: their
   minimum clock to output equals the maximum, and their hold times at the
   symbol inputs read 21 to 48 ps below flat timing, so the integration notes
