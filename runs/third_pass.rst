@@ -98,6 +98,43 @@ passes 4 of 4 cases.
 Sign-off run
 ============
 
-The full run (``signoff run signoff/pinnacle_ldpc.toml --record`` on commit
-dc4531b) had not ended when this record was written. Size, design, bench,
-structure, coverage, equivalence, mutants and the RTL proof passed in it.
+The full run (``signoff run signoff/pinnacle_ldpc.toml --record -j 10`` on
+commit dc4531b, beside the leakage recovery and a CI run) had not ended when
+this record was written, 2 hours 5 minutes in, so it has no verdict and did
+not write runs/signoff.csv. Passed so far: lock, size, design, bench,
+structure, coverage, equivalence, mutants, the RTL proof, gate-level
+simulation (24 of 24), DRC, LVS, power, crossings, placement, parasitics,
+corners and grid. Not reported: clocks, IR drop, routing, macros and the
+project checks. The misses::
+
+  fail hold/func/FF: -0.000908 ns, u_decoder/g_lane[8].u_lane/ring[40]$_DFF_P_/QN to
+       u_decoder/g_lane[8].u_lane/q_magnitude[4]$_SDFF_PP1_/SI; 1 of 55204 endpoints miss
+  fail hold/shift/TT: -0.001495 ns, rst_n to u_reset_sync/u_sync/meta$_DFF_P_/D
+  fail hold/shift/FF: -0.013383 ns, rst_n to u_reset_sync/u_sync/meta$_DFF_P_/D; 2 of 55205 miss
+  fail pending/*: nothing fails under the pending row pinnacle_ldpc:electrical: remove the row
+
+Setup is met in every mode and corner (+13.5 ps at func SS), and the worst
+slew at SS is 296.7 ps against 320, so the slew margins fixed the back
+shifter's pins and the electrical row has left the pending list. The
+input-port hold misses of sym_* and scan_in are gone. rst_n into the
+synchronizer's first flop is the one port path left: its reference register
+(a lane register at 199.9 ps at FF) is clocked 60 ps ahead of the
+synchronizer (259.9 ps), and its path now holds two hold buffers. The shift
+mode's rst_n paths were last repaired before global routing. There, with
+test_mode free, the same rst_n reaches dec_valid through the synchronizer's
+bypass under rst_n's 1,000 ps bound, and the setup repair worked on that
+path, which sign-off never times. Whether it took hold buffers off the
+synchronizer's path was not traced.
+
+Our own figures of the final layout (before and after) against the second:
+
+=============================  ===============  ===============
+Figure                         Second layout    Third layout
+=============================  ===============  ===============
+worst setup, sign-off          +12.6 ps         +13.5 ps
+worst hold, sign-off           -18.2 ps         -13.4 ps
+input ports missing hold       6                1 (rst_n)
+pins over the slew limit       3                0
+clk insertion / skew (own)     420.9 / 144.6    409.6 / 128.3
+route                          0 in 8 passes    0 in 8 passes
+=============================  ===============  ===============

@@ -16,7 +16,7 @@ memory on the east edge).
 
 The block is not signed off. The RTL of the laid-out design has been through
 every stage to GDS three times. The third layout (runs/third_pass.rst, flow
-of commit 96b3efc, sign-off run on dc4531b) routes clean and passes our own scan shift and four-state reset simulations. Its full sign-off run in both modes at SS, TT and FF had not ended when this was written: size, design, bench, structure, coverage, equivalence, mutants and the RTL proof pass in it, and the rest is not yet judged. The second layout's run (runs/second_pass.rst) is the last complete one. The third layout's clock tree is still the builder's and misses the insertion and skew targets.
+of commit 96b3efc, sign-off run on dc4531b) routes clean, and our own scan shift and four-state reset simulations pass. Its full sign-off run (both modes at SS, TT and FF) had not ended when these figures were written, after 2 hours 5 minutes beside other runs. In it so far: setup is met everywhere (+13.5 ps); the slew limit is met (the second layout's 3 back-shifter pins are fixed, worst 296.7 ps against 320 at SS); the input-port hold misses of the second layout are gone except rst_n into the reset synchronizer in shift mode (-13.4 ps at FF, -1.5 ps at TT), and one scan link in lane 8 misses by 0.9 ps at FF; DRC, LVS, equivalence, the RTL proof, gate-level simulation, crossings, power, placement, grid, corners and parasitics pass. Clock-pin slew, port skew, IR drop and the routing check had not reported. Its clock tree is still the builder's and misses the insertion and skew targets.
 
 Main has moved on since that layout, and none of the following has been
 routed yet. The RTL now clocks the lanes' Q store and the record sets per
@@ -55,20 +55,20 @@ The SRAM timing views are typical only, so every SRAM figure is an estimate.
 | mutants | 26 of 30, 14 of 20 control | pass | pass |
 | equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
 | RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
-| gate-level simulation | 24 runs | pass, 24 of 24 | not yet judged |
-| structure and crossings | pass | pass, 7 of 7 each | structure pass, 7 of 7; crossings not yet judged |
+| gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
+| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
 | logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | 152,540, pass |
 | cells, routed | - | 177,651 | 178,005 |
 | detailed route | clean | 0 after 8 passes, 1,240,881 um, 1 h 29 min | 0 after 8 passes, 1,239,315 um, 1,951,296 vias, 3 h 35 min beside other runs, 33.6 GB peak |
-| placement, grid, macros | pass | pass | not yet judged |
-| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | not yet judged |
-| power on the workload | - | 97.9 mW | not yet judged |
-| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | not yet judged |
-| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | not yet judged (own timing after the ECO +13.5 ps) |
-| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | not yet judged |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | not yet judged |
-| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | not yet judged |
-| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | not yet judged |
+| placement, grid, macros | pass | pass | placement and grid pass; macros not yet reported |
+| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | pass, 3 of 3 and 7 of 7 |
+| power on the workload | - | 97.9 mW | pass, 4 of 4 (figure not recorded) |
+| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | not reported when written |
+| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | +13.5 ps (func SS) |
+| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | -0.9 ps func FF (one scan link in lane 8); -13.4 ps shift FF and -1.5 ps shift TT (rst_n) |
+| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | pass (worst 296.7 ps at SS) |
+| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | not reported when written |
+| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | not reported when written |
 | clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 420.9 ps | 409.6 ps |
 | clock skew at SS, clk, all sinks | <= 80 ps | 144.6 ps | 128.3 ps |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.6 ps, 23.3 ps | 138.1 ps, 24.6 ps |
@@ -79,7 +79,7 @@ The SRAM timing views are typical only, so every SRAM figure is an estimate.
 | scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | pass, 16 chains, 27,149 flops, 54,298 bits |
 | four-state reset | no control output unknown after reset | pass, one order | pass, 4 of 4 cases |
 
-The third layout's sign-off run had not ended when these figures were written, so its verdict is not recorded here. The block is not signed off.
+The third layout's sign-off run had not ended when these figures were written, so it has no verdict and runs/signoff.csv still holds the second layout's record. Slack is open (three hold items above), and the pending row for electrical was removed because nothing fails under it any more. The block is not signed off.
 
 ## Required tools
 
@@ -194,7 +194,7 @@ Closed:
 - three passes to GDS on the RTL of 64eb97d: floorplan, power grid, scan
   chains, placement, clock tree, repair at SS and FF, global routing without
   overflow, detailed routing to zero violations, fill and GDS
-- on the third layout: every chain shifts through, no control output is unknown after reset in four reset cases, and sign-off's size, bench, coverage, mutants, equivalence and RTL proof pass
+- on the third layout: slew and capacitance (sign-off's electrical check has nothing under its pending row), setup in both modes at every corner, the input-port hold misses of sym_* and scan_in, DRC, LVS, equivalence, the RTL proof, gate-level simulation, crossings, power, placement and grid; every chain shifts through and no control output is unknown after reset in four reset cases
 - cell count: sign-off's size check passes (152,540 logic cells on the
   laid-out RTL, 125,929 with the entry gates)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
@@ -204,7 +204,8 @@ Closed:
 
 Open:
 
-- the third layout's full sign-off run: not ended when this was written; hold on input-port paths, slew, clock-pin slew and port skew were the second layout's misses (runs/second_pass.rst), and the third layout repairs the first two with margins (runs/third_pass.rst).
+- hold on the third layout: rst_n into the reset synchronizer's first flop in shift mode (-13.4 ps at FF, -1.5 ps at TT) and one scan link in lane 8 (-0.9 ps at FF). The shift-mode rst_n paths were last repaired before global routing, where the setup repair worked on a functional-mode bound from rst_n through the synchronizer's bypass that exists only while the flow frees test_mode (runs/third_pass.rst).
+- the third layout's sign-off run did not end in this session: clock-pin slew at TT, port skew, IR drop and the routing check are not judged on it (the second layout missed the first two: 76 pins at 86.7 ps, one register 70.1 ps off).
 - clock tree: the third layout's builder tree reads 409.6 ps of insertion
   and 128.3 ps of skew on clk against 350 and 80 ps. The designed tree with
   the lane array reads 366.8 / 70.7 ps at the tree stage on the old RTL
