@@ -135,7 +135,7 @@ $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 
 eco: $(BUILD)/11_eco.odb
 $(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.sh $(ROOT)/flow/eco.tcl \
-  $(ROOT)/flow/eco_hold.tcl $(SDC) $(COMMON)
+  $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/swap_list.tcl $(SDC) $(COMMON)
 $(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
 	@$(call run,11_eco,$(ROOT)/flow/eco.sh)
 	@grep '^eco:\|swaps\|setup round' $(LOGS)/11_eco.log
@@ -160,7 +160,7 @@ LEAKAGE_JOBS ?= 3
 export LEAKAGE_JOBS
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_splash -exit
 leakage: $(BUILD)/13_leakage.gds $(BUILD)/13_leakage.spef
-$(BUILD)/leakage.inputs: $(BUILD)/12_final.odb $(BUILD)/11_eco.spef $(ROOT)/flow/leakage_eco.sh $(ROOT)/flow/leakage_round.tcl \
+$(BUILD)/leakage.inputs: $(BUILD)/12_final.odb $(BUILD)/11_eco.spef $(ROOT)/flow/leakage_eco.sh $(ROOT)/flow/leakage_round.tcl $(ROOT)/flow/swap_list.tcl \
   $(ROOT)/flow/leakage_final.tcl $(ROOT)/flow/leakage_footprint.tcl $(SDC) $(COMMON)
 $(BUILD)/13_leakage.odb: $(BUILD)/leakage.inputs
 	@$(call run,13_footprint,$(ECO_OPENROAD) $(ROOT)/flow/leakage_footprint.tcl)

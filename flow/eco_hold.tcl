@@ -19,6 +19,7 @@
 # to output grows, and whose clock pin differs between flavours by 0.03 fF
 # at most (SDFHx1 and DFFHQNx1 in the kit's SS Liberty, against about 0.46).
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/swap_list.tcl
 
 set step $::env(STEP)
 set mode $::env(MODE)
@@ -55,21 +56,6 @@ proc slower_master {master_name} {
     return ""
   }
   return $stem$next
-}
-
-proc read_pairs {file} {
-  set pairs {}
-  set input [open $file]
-  foreach line [split [read $input] \n] {
-    if {[string trim $line] eq ""} continue
-    # Instance names hold backslashes: split on the space alone
-    if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
-      error "$file: unreadable line '$line'"
-    }
-    dict set pairs $name $master
-  }
-  close $input
-  return $pairs
 }
 
 if {$step eq "find"} {
@@ -123,7 +109,7 @@ if {$step eq "find"} {
 } elseif {$step eq "apply"} {
   set proposals {}
   foreach file [glob -nocomplain $work/find_*.txt] {
-    set proposals [dict merge $proposals [read_pairs $file]]
+    set proposals [dict merge $proposals [read_swap_list $file]]
   }
   set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set old {}

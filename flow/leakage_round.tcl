@@ -1,6 +1,7 @@
 # Leakage recovery: one mode at one corner of a round, on the closed database
 # with the swaps so far (MODE, CORNER, ROUND, LEAKAGE_START, SPEF, PROPOSE, ALPHA)
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/swap_list.tcl
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
@@ -18,25 +19,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Swaps so far and this round's candidates
-proc read_swaps {file} {
-  set swaps {}
-  if {![file exists $file]} {
-    return $swaps
-  }
-  # Lines are split on the space alone, since instance names hold backslashes
-  set input [open $file]
-  foreach line [split [read $input] \n] {
-    if {[string trim $line] eq ""} continue
-    if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
-      error "$file: unreadable line '$line'"
-    }
-    dict set swaps $name $master
-  }
-  close $input
-  return $swaps
-}
-set accepted [read_swaps $work/accepted.txt]
-set candidates [read_swaps $round_dir/candidates.txt]
+set accepted [read_swap_list $work/accepted.txt]
+set candidates [read_swap_list $round_dir/candidates.txt]
 set swapped [dict merge $accepted $candidates]
 dict for {name master_name} $swapped {
   set inst [$block findInst $name]
@@ -283,7 +267,7 @@ if {[setting PROPOSE 0]} {
   # Delay growth of a step at SS, kit cells at typical loads (a flop, buffer,
   # NAND, AO22, XOR and OAI21 in a chain): SLVT to LVT +26%, LVT to RVT +38%
   set growth {SL,R 0.73 SL,L 0.26 L,R 0.38}
-  set banned [read_swaps $work/banned.txt]
+  set banned [read_swap_list $work/banned.txt]
   foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_hierarchical]} continue
     set inst [sta::sta_to_db_inst $cell]
