@@ -135,7 +135,7 @@ $(BUILD)/11_route.spef: $(BUILD)/extract.inputs
 
 eco: $(BUILD)/11_eco.odb
 $(BUILD)/eco.inputs: $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(ROOT)/flow/eco.sh $(ROOT)/flow/eco.tcl \
-  $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/swap_list.tcl $(SDC) $(COMMON)
+  $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/swap_list.tcl $(ROOT)/flow/net_names.tcl $(SDC) $(COMMON)
 $(BUILD)/11_eco.odb: $(BUILD)/eco.inputs
 	@$(call run,11_eco,$(ROOT)/flow/eco.sh)
 	@grep '^eco:\|swaps\|setup round' $(LOGS)/11_eco.log

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Timing ECO on the routed design by Vt swap, in fresh sessions of one mode
 # at one corner each: setup at SS (flow/eco.tcl), then up to three rounds of
-# hold at FF in both modes (flow/eco_hold.tcl), then a check of setup at SS.
+# hold at FF in both modes (flow/eco_hold.tcl), then a check of setup at SS;
+# last, nets named like an instance are renamed (flow/net_names.tcl).
 # Writes 11_eco.
 set -euo pipefail
 build=$FLOW_BUILD
@@ -38,6 +39,8 @@ for round in 1 2 3; do
     stage=11_eco_hold_$round
 done
 session check STEP=check MODE=func CORNER=SS ECO_IN=$stage ECO_WORK=$work
-cp "$build/$stage.odb" "$build/11_eco.odb.tmp"
-mv "$build/11_eco.odb.tmp" "$build/11_eco.odb"
+# Net names apart from instance names, for the written netlist
+openroad_script="$openroad $PROJECT_ROOT/flow/net_names.tcl"
+session names NAMES_IN=$stage NAMES_OUT=11_eco
+grep '^net_names' "$work/names.log"
 echo "eco: 11_eco from $stage"
