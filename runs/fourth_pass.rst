@@ -131,10 +131,46 @@ above that, and the detailed router absorbs so few. Its rerun was started
 at the end of this pass. Detailed routing, the ECO, fill, GDS, our own
 checks and the sign-off run of this layout have not been run yet.
 
+Checks on the global-route database
+===================================
+
+Before the detailed route finished, the database that it starts from
+(``10_grt``) was read three ways:
+
+- Setup on the final guides: a scratch session read the written guides
+  (``read_guides``) and estimated parasitics from them, but the tool warns
+  ``GRT-0008 The read_guides command does not allow parasitics estimation
+  from the guides file`` and falls back to the placement estimate (+49.5 ps
+  at SS, which says nothing about the routes). The -1,240.2 ps reading
+  stays unexplained until the route is extracted.
+- Gate netlist simulations (``scripts/netlist_sim/netlist_sim.sh``): both
+  failed to build, since the netlist did not parse::
+
+    %Error: .../scan/netlist.v:154018:22: Unsupported in C: Instance has the same name as variable: 'clk_tree_gates_1_1'
+    .../reset/netlist.v:154018: error: 'clk_tree_gates_1_1' has already been declared in this scope.
+
+  The designed tree (``flow/cts.tcl``) names each stage net after the
+  buffer that drives it. The database keeps nets and instances apart, and
+  Verilog does not. The ECO stage now ends with ``flow/net_names.tcl``,
+  which gives each such net the suffix ``_net`` (139 nets on this database)
+  and stops on a port net or a taken name. On a renamed copy both
+  simulations pass::
+
+    scan_shift: PASS 16 chains, 27342 flops, 54684 bits compared
+    reset_x: PASS 4 of 4 cases
+
+  The rename is in the ECO stage rather than the tree stage so that this
+  layout's route stays valid; the tree stage can name its nets apart in
+  the next pass that reruns it.
+- ``signoff run signoff/pinnacle_ldpc.toml --early`` on the renamed copy:
+  lock, placement (taps), exceptions, constrained and sdc pass (5 of 5
+  groups; SIGNOFF PARTIAL, since an early run judges no more).
+
 Not checked
 ===========
 
 - setup at SS on the final global routes, the -1,240.2 ps reading above
+  (the guides give no parasitics, see above)
 - clock insertion and skew after routing (370.2 / 66.1 ps is an estimate on
   the placement)
 - the hold ECO on a routed database of this design (it ran on the third
