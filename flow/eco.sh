@@ -28,8 +28,14 @@ stage=11_eco_setup
 openroad_script="$openroad $PROJECT_ROOT/flow/eco_hold.tcl"
 for round in 1 2 3; do
     dir=$work/round_$round
+    # The two modes' find sessions read the same database: run them side by side
+    pids=()
     for mode in func shift; do
-        session round_${round}_find_$mode STEP=find MODE=$mode CORNER=FF ECO_IN=$stage ECO_WORK=$dir
+        session round_${round}_find_$mode STEP=find MODE=$mode CORNER=FF ECO_IN=$stage ECO_WORK=$dir &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || exit 1
     done
     if [ ! -s "$dir/find_func.txt" ] && [ ! -s "$dir/find_shift.txt" ]; then
         echo "eco: round $round, no cell left to swap on the hold paths under the target (listed in $dir/find_*.report)"
