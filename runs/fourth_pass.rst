@@ -127,9 +127,49 @@ uses. Before routing, that figure has to be checked on the final guides.
 
 The last session's route (shift mode, FF) stopped after its 30 passes on
 GRT-0116 with 2 gcells one track over. It now accepts up to 20 and stops
-above that, and the detailed router absorbs so few. Its rerun was started
-at the end of this pass. Detailed routing, the ECO, fill, GDS, our own
-checks and the sign-off run of this layout have not been run yet.
+above that, and the detailed router absorbs so few. That session ended with
+2 gcells over, and its guides are the ones the detailed route reads.
+
+Detailed route
+==============
+
+The route (``flow/route.tcl``, 12 threads, 1.14 um gcells, 64 passes at
+most) started at 15:03 from the cached ``10_grt`` and its final guides,
+after an earlier start was stopped by the end of the previous session at a
+third of its second pass. Figures from ``build/flow/logs/11_route.log``::
+
+  [INFO DRT-0199]   Number of violations = 150385.     (pass 0, 2 h 19 min 53 s, peak 30.3 GB)
+  Total wire length = 1727205 um.
+  Total number of vias = 2285622.
+  [INFO DRT-0199]   Number of violations = 55662.      (pass 1, 2 h 6 min 53 s, peak 34.2 GB)
+
+=======  ============  ==========  =====================================
+Pass     Violations    Time        Third layout (same flow, old RTL)
+=======  ============  ==========  =====================================
+0        150,385       2 h 20 min  63,293
+1        55,662        2 h 7 min   9,814
+=======  ============  ==========  =====================================
+
+Pass 0 left its violations on M2 to M5, most of them end-of-line keep-out
+(21,837 on M2, 19,457 on M4), shorts (9,661 on M2, 10,011 on M4) and
+spacing, with little on M6 and M7. The wire is 39% longer than the third
+layout's routed 1,239,315 um, which is the lane array's cost seen already at
+global routing (29% over a free placement), and the first pass left 2.4
+times the violations. Each pass takes about twice as long as on the third
+layout, beside other runs in part. At that rate the route does not end in
+the session that started it; its database and the ECO, fill, GDS and
+sign-off run of this layout are left for the next one (the global-route
+database stays in the build cache).
+
+A route that outlasts a session would need to resume from a saved database.
+We tried that on the flow's small example design (gcd on the same kit, 2
+threads): a first session stopped after pass 0 (``-droute_end_iter 0``, 63
+violations) and wrote its database; a second session read it and called
+``detailed_route`` again. The second session ran pin access, track
+assignment and a full pass 0 over the whole design again (49 violations)
+and then the usual passes to 0, so a saved partial route does not carry the
+passes already run. The route therefore stays one session of its own, and
+the next session has to start it first.
 
 Checks on the global-route database
 ===================================

@@ -29,7 +29,13 @@ density the first global route overflowed by 27,870, so the boxes are now a
 quarter larger and global routing keeps less of M4 and M6 in reserve. The
 tree stage then reads 370.2 ps of insertion and 66.1 ps of skew on the
 placement estimate (349.9 and 66.0 ps with the denser boxes), and global
-routing ends without overflow after 22 congestion passes. The flow no longer
+routing ends without overflow after 22 congestion passes. Its detailed
+route is much harder than the third layout's: 1,727,205 um of wire (39%
+more), 150,385 violations after the first pass and 55,662 after the second
+(63,293 and 9,814 on the third layout), about two hours a pass at 12
+threads. The route had not ended when these figures were written (flow of
+commit c0e20d9, log of the route stage), so the fourth layout has no routed
+database, ECO, GDS or sign-off run yet. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
 layout's rst_n hold miss, and a hold ECO by Vt swap follows the setup ECO on
 the routed database. The leakage recovery, its own sign-off configuration
@@ -232,8 +238,11 @@ Open:
 - the entry gates, the designed tree and the lane array are not yet in a
   routed layout. The fourth pass reached global routing (0 overflow in the
   first route; the last session's route left 2 gcells over and now accepts
-  up to 20), and its detailed route had not run when these figures were
-  written. The lane array costs 29% more wire than a free placement
+  up to 20), and its detailed route had left 55,662 violations after two
+  passes of about two hours each when these figures were written. A route
+  restarted from a saved partial database starts again at pass 0 (tried on
+  the flow's small example design), so the route needs a session of its own
+  (runs/fourth_pass.rst). The lane array costs 29% more wire than a free placement
   (1,782,244 against 1,389,402 um in a first global route) and uses 37.7% of
   the tracks, and the session after the incremental reroute read -1,240.2 ps
   of setup, which is not traced. The hold buffers number 7,558 before
@@ -260,6 +269,15 @@ Open:
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
+- the designed tree names each stage net after its buffer, which Verilog
+  does not allow; the ECO stage renames those nets (`flow/net_names.tcl`,
+  139 on the fourth layout's global-route database, after which the scan
+  shift and reset simulations pass there). The tree stage still writes the
+  clashing names.
+- stage preambles: `duplicates` still lists the padded legalization of
+  `flow/repair.tcl`, `flow/repair_hold.tcl`, `flow/grt.tcl` and
+  `flow/grt_hold.tcl` as one shape. Moving it into `flow/common.tcl` reruns
+  every stage, so it waits for the next pass that reruns them anyway.
 - `duplicates` on this pass's change lists five pairs: the clock-gate model
   of `scripts/gate_window.sh` and of the netlist simulations' cell models,
   the port list of the reset bench and of the top-level bench, two steps of
