@@ -161,6 +161,30 @@ the session that started it; its database and the ECO, fill, GDS and
 sign-off run of this layout are left for the next one (the global-route
 database stays in the build cache).
 
+Where the placement is dense: ``scripts/placement_density.tcl`` (a
+diagnostic, not a check) on ``10_grt`` sums cell area in 10 um bins,
+macros, fill and taps left out::
+
+  build/flow/10_grt.odb: 3395 hold buffers; 96 of 580 bins over 70% cell area
+  column at x 110.0 um: mean 0.64, peak 0.84, hold buffers 154
+  column at x 170.0 um: mean 0.56, peak 0.88, hold buffers 101
+  column at x 180.0 um: mean 0.28, peak 0.58, hold buffers 115
+  column at x 250.0 um: mean 0.59, peak 0.89, hold buffers 112
+  column at x  70.0 um: mean 0.20, peak 0.54, hold buffers 211
+
+The two lane blocks (x 110 to 180 um and 200 to 260 um) run at a mean of
+0.54 to 0.66 of cell area with bins up to 0.89, against boxes laid out for
+0.50: the shifters' and repair's cells fill the boxes' free room. West of
+the array, between the memories, columns stay at 0.19 to 0.38 (bins under
+a macro read low, since macros are left out). The hold buffers (3,395
+named by the repair as hold cells) are spread over the whole die rather
+than gathered in the array. The global route's overflow lay inside the
+array (binned above); where the detailed route's violations lie was not
+read, since the router writes its report only every 10 passes. By that
+reasoning, not by a map of the violations, the next layout should lower the
+boxes' density again or keep other cells out of them, rather than add
+routing reserve.
+
 A route that outlasts a session would need to resume from a saved database.
 We tried that on the flow's small example design (gcd on the same kit, 2
 threads): a first session stopped after pass 0 (``-droute_end_iter 0``, 63
