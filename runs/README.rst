@@ -49,5 +49,5 @@ fourth_pass          79acadd   clock tree       -42.0     -0.34     -51.0      -
 fourth_pass          79acadd   repair on tree   +5.6      0         +7.4       -         -       -
 fourth_pass          79acadd   global route     +11.3     0         +5.0       0         -       -
 fourth_pass          fad9cc3   global route     -         -         -          2         -       -
-fourth_pass          c0e20d9   2 route passes   -         -         -          -         55,662  -
+fourth_pass          c0e20d9   3 route passes   -         -         -          -         53,071  -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -142,12 +142,14 @@ third of its second pass. Figures from ``build/flow/logs/11_route.log``::
   Total wire length = 1727205 um.
   Total number of vias = 2285622.
   [INFO DRT-0199]   Number of violations = 55662.      (pass 1, 2 h 6 min 53 s, peak 34.2 GB)
+  [INFO DRT-0199]   Number of violations = 53071.      (pass 2, 2 h 4 min 5 s)
 
 =======  ============  ==========  =====================================
 Pass     Violations    Time        Third layout (same flow, old RTL)
 =======  ============  ==========  =====================================
 0        150,385       2 h 20 min  63,293
 1        55,662        2 h 7 min   9,814
+2        53,071        2 h 4 min   9,290
 =======  ============  ==========  =====================================
 
 Pass 0 left its violations on M2 to M5, most of them end-of-line keep-out
@@ -156,8 +158,9 @@ spacing, with little on M6 and M7. The wire is 39% longer than the third
 layout's routed 1,239,315 um, which is the lane array's cost seen already at
 global routing (29% over a free placement), and the first pass left 2.4
 times the violations. Each pass takes about twice as long as on the third
-layout, beside other runs in part. At that rate the route does not end in
-the session that started it; its database and the ECO, fill, GDS and
+layout, beside other runs in part. Pass 2, like the third layout's, only
+shifted the workers, and left nearly as many. At that rate the route does
+not end in the session that started it (pass 3 was at a fifth at 21:59); its database and the ECO, fill, GDS and
 sign-off run of this layout are left for the next one (the global-route
 database stays in the build cache).
 

@@ -31,8 +31,8 @@ tree stage then reads 370.2 ps of insertion and 66.1 ps of skew on the
 placement estimate (349.9 and 66.0 ps with the denser boxes), and global
 routing ends without overflow after 22 congestion passes. Its detailed
 route is much harder than the third layout's: 1,727,205 um of wire (39%
-more), 150,385 violations after the first pass and 55,662 after the second
-(63,293 and 9,814 on the third layout), about two hours a pass at 12
+more), 150,385, 55,662 and 53,071 violations after the first three passes
+(63,293, 9,814 and 9,290 on the third layout), about two hours a pass at 12
 threads. The route had not ended when these figures were written (flow of
 commit c0e20d9, log of the route stage), so the fourth layout has no routed
 database, ECO, GDS or sign-off run yet. The flow no longer
@@ -238,7 +238,7 @@ Open:
 - the entry gates, the designed tree and the lane array are not yet in a
   routed layout. The fourth pass reached global routing (0 overflow in the
   first route; the last session's route left 2 gcells over and now accepts
-  up to 20), and its detailed route had left 55,662 violations after two
+  up to 20), and its detailed route had left 53,071 violations after three
   passes of about two hours each when these figures were written. A route
   restarted from a saved partial database starts again at pass 0 (tried on
   the flow's small example design), so the route needs a session of its own
