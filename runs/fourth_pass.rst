@@ -158,10 +158,10 @@ spacing, with little on M6 and M7. The wire is 39% longer than the third
 layout's routed 1,239,315 um, which is the lane array's cost seen already at
 global routing (29% over a free placement), and the first pass left 2.4
 times the violations. Each pass takes about twice as long as on the third
-layout, beside other runs in part. Pass 2, like the third layout's, only
-shifted the workers, and left nearly as many. At that rate the route does
-not end in the session that started it (pass 3 was at a fifth at 21:59); its database and the ECO, fill, GDS and
-sign-off run of this layout are left for the next one (the global-route
+layout, beside other runs in part. Pass 2 left nearly as many as pass 1,
+as on the third layout (9,814 to 9,290). At that rate the route does not
+end in the session that started it (pass 3 was at a fifth at 21:59); its
+database and the ECO, fill, GDS and sign-off run of this layout are left for the next one (the global-route
 database stays in the build cache).
 
 Where the placement is dense: ``scripts/placement_density.tcl`` (a
