@@ -804,14 +804,14 @@ edge so that rows beside it keep their taps, and has a 2 um halo.
 
    north: hclk hresetn ahb_* irq
    +---------------------------------------------------------------------+
-   | L (MY)  |            | P0 (MY) | shifters, | lanes 0-3   | AHB   | C |
-   |         | input buf, +---------+ P regs    | lanes 4-7   | regs  |   |
-   |         | demapper   |         |           | lanes 8-11  |       |   |
-   |- sym_*  |            | demapper|           | lanes 12-15 | sched-|---|
-   |  clk    |            | channel |           | lanes 16-19 | uler  |out|- dec_*
-   |         |            |         |           | lanes 20-23 |       |   |
-   |         |            +---------+           | lanes 24-27 |       |   |
-   | S (MY)  |            | P1 (MY) |           | lanes 28-31 |       |   |
+   | L (MY)  |            | P0 (MY) | shifters, | lane array  | AHB   | C |
+   |         | input buf, +---------+ P regs    | 4 columns by| regs  |   |
+   |         | demapper   |         |           | 8 rows, one |       |   |
+   |- sym_*  |            | demapper|           | box a lane  | sched-|---|
+   |  clk    |            | channel |           |             | uler  |out|- dec_*
+   |         |            |         |           |             |       |   |
+   |         |            +---------+           |             |       |   |
+   | S (MY)  |            | P1 (MY) |           |             |       |   |
    +---------------------------------------------------------------------+
    south: scan_* test_mode
 
@@ -828,18 +828,23 @@ across the lanes, where the eastern lanes' wires to the shifters cross the
 western lanes. The array must stay east of the posterior memories' halo,
 which bounds how far the boxes can grow. A 20 um
 channel between the second and third columns holds the record unit, which
-talks to every lane. Lanes 4g to 4g + 3 form group g, which shares a record
-word and the prefetch words g and g + 8 (those words carry exactly the
-records of the group's rows), and the group is placed as a square of two by
-two, groups 0 to 3 in the north half. Posterior data enter a lane from the
-shifters on the west and records from the record memory on the east.
+talks to every lane. Posterior data enter a lane from the shifters on the
+west and records from the record memory on the east.
 
-The placer keeps no region here, so placement runs twice. After the first
-pass each lane's cells are spread over its box by their rank in x and in y,
-and they are held there while the rest of the design is placed around them.
-With every lane in one box, no lane register lies far from its gates (in the
-second layout, 8 to 62 of a lane's 233 gated registers sat 30 to 116 um away
-from the rest, and they set the lanes' latest clock arrivals).
+The placer keeps no region here, so placement runs twice. The first pass
+places every cell freely and so decides the lanes' order: the lanes go to
+the array's rows by the height of their centre, and within a row to the
+columns by its x. Each lane's cells are then spread over its box by their
+rank in x and in y, and the lanes' registers and clock gates are held there
+while everything else, the lanes' own logic included, is placed again
+around them. With every lane register in one box, none lies far from its
+gates (in the second layout, 8 to 62 of a lane's 233 gated registers sat
+30 to 116 um away from the rest, and they set the lanes' latest clock
+arrivals). Lanes in index order, with groups of four sharing a record word
+placed as squares and every lane cell held, cost 41% more half-perimeter
+wire than the free placement and left a detailed route that had not
+converged after three passes. The placer's order with only the sinks held
+costs 16%.
 
 Scan chain heads and tails are the flops of each strip nearest their scan
 pins on the south edge, and the strips go to the chains in the order of

@@ -207,9 +207,7 @@ proc clock_split_index {} {
 }
 fix_clock_slew $clock_slew_limit
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 check_placement -verbose
 
 global_connect

@@ -85,6 +85,14 @@ proc write_stage {name} {
   file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
 }
 
+# Legalization with a free site on either side of each cell, as global
+# placement pads them
+proc legalize {args} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement {*}$args
+  set_placement_padding -global -left 0 -right 0
+}
+
 # Output of a script run in the caller's scope; an error still stops the stage
 proc capture {script} {
   sta::redirect_string_begin

@@ -20,7 +20,7 @@ proc microns {value} {
 proc tree_cell {label size input x y} {
   global block
   set inst [odb::dbInst_create $block [clock_cell $size] clk_tree_$label]
-  set output [odb::dbNet_create $block clk_tree_$label]
+  set output [odb::dbNet_create $block clk_tree_${label}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -302,11 +302,13 @@ foreach tap [dict keys $taps] {
   set net [dict get $taps $tap]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend loads $iterm
+    if {[$iterm isOutputSignal]} {
+      set first [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
   }
   if {[llength $loads] <= $tap_limit} continue
-  set first [$block findInst [$net getName]]
   set input [[$first findITerm A] getNet]
   lassign [$first getLocation] tap_x tap_y
   set east {}
@@ -318,7 +320,7 @@ foreach tap [dict keys $taps] {
     }
   }
   if {![llength $east]} continue
-  set second [tree_cell [string range [$net getName] 9 end]_east BUFx24 $input $tap_x $tap_y]
+  set second [tree_cell [string range [$first getName] 9 end]_east BUFx24 $input $tap_x $tap_y]
   foreach iterm $east {
     $iterm disconnect
     $iterm connect $second
@@ -337,9 +339,7 @@ dict for {tap net} $taps {
 }
 
 # Legal places for the distribution, then held
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 set held {}
 foreach inst [$block getInsts] {
   if {[string match clk_tree_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -437,9 +437,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 check_placement -verbose
 
 global_connect

@@ -26,9 +26,7 @@ file mkdir $report_dir
 estimate_parasitics -placement
 slacks "placement estimate, before hold repair"
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -44,9 +42,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # What the setup repair took from hold, on the routes' parasitics
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 slacks "after repair"

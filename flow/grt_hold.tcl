@@ -24,9 +24,7 @@ tighten_input_hold $mode 25
 estimate_parasitics -placement
 slacks "$mode, FF alone, placement estimate"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 estimate_parasitics -placement
 slacks "$mode, FF alone, after hold repair"
 check_placement -verbose

@@ -3,10 +3,11 @@
 # Verilog keeps a module's nets and instances in one name space, while the
 # database keeps them apart, so a net named like an instance makes the
 # written netlist unreadable ("has already been declared in this scope").
-# The designed clock tree names each of its stage nets after the buffer that
-# drives it. Each such net gets the suffix _net; a port's net is never
-# renamed, and one that collides stops the stage. Only names change: the
-# cells, pins and wires stay as they are.
+# The tree stage names its nets apart from its cells, and this stage keeps
+# any other edit from bringing such a clash into the netlist. Each net named
+# like an instance gets the suffix _net; a port's net is never renamed, and
+# one that collides stops the stage. Only names change: the cells, pins and
+# wires stay as they are.
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 read_stage $::env(NAMES_IN)

@@ -11,19 +11,21 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 # Lane array
 # The lanes are placed as an array of four columns by eight rows between the
 # shifters and the record memory, each lane in a box of its own, so that a
-# lane's registers stay together under its two clock gates. The array ends at
+# lane's registers stay together under its clock gates. The array ends at
 # the record memory's halo, and a channel between its second and third
-# columns holds the record unit, which talks to every lane. Lanes 4g to
-# 4g + 3 share a record word and form a square of two by two, with lanes 0 to
-# 15 in the north half. A box is as tall as an eighth of the core and as wide
-# as the largest lane needs at the placement density, counting the padding of
-# a site on either side of each cell.
+# columns holds the record unit, which talks to every lane. A box is as tall
+# as an eighth of the core and as wide as the largest lane needs at the
+# placement density, counting the padding of a site on either side of each
+# cell.
 #
 # The placer's own regions did not converge here (lane overflow held at 1.10
-# until RePlAce stopped on divergence), so the lanes are moved instead. After
-# the first placement each lane's cells are spread over its box by their rank
-# in x and in y, which keeps their order, and held there while the rest of
-# the design is placed again around them.
+# until RePlAce stopped on divergence), so the lanes are moved instead. The
+# first placement decides the order: the lanes go to the rows by the height
+# of their centre and, within a row, to the columns by its x. Each lane's
+# cells are then spread over its box by their rank in x and in y. Lanes in
+# index order (groups of four as squares) cost 41% more half-perimeter wire
+# than the free placement and overflowed the global route inside the array;
+# in the placer's order they cost 16%.
 set lane_columns 4
 set lane_rows 8
 # At the placement density of 0.62 the boxes overflowed the first global
@@ -80,10 +82,32 @@ proc spread {cells axis low span} {
   return $positions
 }
 
+# Box of each lane by the first placement's centre
+set centres {}
+dict for {lane cells} $lane_cells {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend centres [list $lane [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+set by_height [lsort -real -decreasing -index 2 $centres]
+set boxes {}
+for {set rank 0} {$rank < $lane_rows} {incr rank} {
+  set row [expr {$lane_rows - 1 - $rank}]
+  set in_row [lrange $by_height [expr {$rank * $lane_columns}] [expr {($rank + 1) * $lane_columns - 1}]]
+  set column 0
+  foreach entry [lsort -real -index 1 $in_row] {
+    dict set boxes [lindex $entry 0] [list $column $row]
+    incr column
+  }
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set group [expr {$lane / 4}]
-  set column [expr {2 * ($group % 2) + $lane % 2}]
-  set row [expr {$lane_rows - 1 - 2 * ($group / 2) - ($lane % 4) / 2}]
+  lassign [dict get $boxes $lane] column row
   set x0 [column_west $column]
   set y0 [expr {[$core yMin] + $row * $row_height}]
   set cells [dict get $lane_cells $lane]
@@ -107,19 +131,24 @@ puts [format "lane array: %d boxes of %.1f x %.1f um, west edge at %.1f um, reco
 # legal before they are held. The posterior read registers of the first
 # pass stand where the array now is, and the default reach (500 sites, 100
 # rows) left 66 cells without a site.
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {80 40}
-set_placement_padding -global -left 0 -right 0
+legalize -max_displacement {80 40}
+
+# Only the lanes' registers and clock gates are held, which is all the
+# clock tree needs; the lanes' logic is placed again with the rest (11%
+# less half-perimeter wire than with every lane cell held).
+set held {}
 dict for {lane cells} $lane_cells {
   foreach inst $cells {
-    $inst setPlacementStatus FIRM
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
   }
 }
+puts "lane array: [llength $held] registers and clock gates held"
 global_placement -skip_initial_place -density 0.62 -pad_left 1 -pad_right 1
-dict for {lane cells} $lane_cells {
-  foreach inst $cells {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 global_connect

@@ -17,9 +17,7 @@ slacks "before repair"
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 estimate_parasitics -placement
 slacks "after repair"
 check_placement -verbose

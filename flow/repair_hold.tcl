@@ -21,9 +21,7 @@ estimate_parasitics -placement
 
 slacks "$mode $corner, before hold repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 estimate_parasitics -placement
 slacks "$mode $corner, after hold repair"
 check_placement -verbose
