@@ -1,0 +1,95 @@
+==========
+Fifth pass
+==========
+
+The fifth pass takes main's RTL (the entry clock gates of
+runs/entry_gates.rst) and the designed clk tree through a new lane array
+placement. The fourth layout's detailed route (runs/fourth_pass.rst) had left
+53,071 violations after three passes of about two hours each and was stopped
+by the end of its session in the fourth pass; it was not resumed. The flow
+is commit ec73f2a. Synthesis was cached (125,929 logic cells); every stage
+from the floorplan on ran again.
+
+Lane array order
+================
+
+In the fourth layout the lanes sat in the array by index (lanes 4g to 4g + 3,
+which share a record word, as a square of two by two) and every lane cell was
+held in its box for the second placement pass. The first, free pass shows
+that the placer orders the lanes quite differently: lane 15 ends up in the
+north-west corner of the array area, lanes 3 and 19 in the north-east, lane
+20 in the south-east. Index order therefore stretched most wires between a
+lane and the shifters, and the second pass could only fill the boxes' free
+room with the shifters' cells.
+
+The flow now takes the order from the first pass. The lanes go to the
+array's eight rows by the height of their centre, and within a row to the
+four columns by x. Only the lanes' registers and clock gates (17,152 cells)
+are held for the second pass, since the clock tree needs no more; the
+lanes' logic is placed again with the rest. Each try below ran in a scratch
+folder from the cached ``5_scan`` through the tree stage with the flow's
+scripts (the place script edited as described), and was read there with a
+global route of no congestion passes (the global-route stage's layer
+settings) and with ``scripts/block_figures.tcl`` on the placement estimate:
+
+===========================================  ============  ========  =========  ==========  =============
+Try                                          Half-perim.   Overflow  Usage (%)  Wire (um)   clk (ps)
+                                             wire (um)
+===========================================  ============  ========  =========  ==========  =============
+index order, every lane cell held (4th)      1,024,980     3,192     34.9       1,782,244   370.2 / 66.1
+index order, registers and gates held        910,705       181       31.4       1,604,239   389.2 / 98.0
+placer's order, registers and gates held     848,128       339       29.7       1,529,966   363.1 / 66.5
+free placement (first pass)                  728,918       -         -          -           -
+===========================================  ============  ========  =========  ==========  =============
+
+Half-perimeter wire is the placer's figure after the second pass, and clk
+is insertion and skew at SS. The third row is the flow now, and the flow's
+own run reproduced it exactly (848,128 um, 363.1 / 66.5 ps). The second row
+put the forward shifter's output registers 389 ps late; why the shifter's
+local trees grew there was not traced, since the third row fixes it. The
+third layout, which routed clean in eight passes, used 28.0% of the tracks;
+the fourth used 37.7% after its congestion passes.
+
+At the tree stage the array's 10 um columns run at 0.47 to 0.56 of cell
+area (``scripts/placement_density.tcl``), with no bin over 0.80, before the
+hold buffers are added. The fourth layout's were 0.54 to 0.66 with bins up
+to 0.89 on its global-route database.
+
+Through global routing
+======================
+
+Timing is our own at SS for setup and at the hold corner named, from the
+stage logs in ``build/flow/logs``:
+
+=========================================  ==========  ==========  ============
+Stage (log line)                           Setup (ps)  Hold (ps)   Hold buffers
+=========================================  ==========  ==========  ============
+repair on the tree, before                 -49.5       -51.5       -
+repair on the tree, after                  +11.2       +5.1        4,143
+hold, func FF / SS                         +183.6      +10.0       136 / 0
+hold, shift FF / SS                        +1,583.2    +10.0       2 / 0
+global route, placement estimate           +11.2       +10.0       3,819
+global route, before repair                -29.8       -8.3        -
+global route, after repair                 +11.5       +5.1        57
+hold FF alone, func / shift (estimate)     +182.4      +5.2        0 / 0
+last session's global route, shift FF      +1,606.4    -17.9       -
+=========================================  ==========  ==========  ============
+
+The first global route ended without overflow in 4 minutes 50 seconds, at
+30.08% of the tracks and 1,562,286 um (fourth layout: 30 minutes 36
+seconds, 37.7%, 1,939,203 um). Before repair it read -29.8 ps of setup
+(fourth: -456.3 ps), and ``repair_design`` needed 426 buffers instead of
+1,530. After the incremental reroute the session read +11.5 ps, where the
+fourth read -1,240.2 ps; that figure is therefore not explained, but it has
+not come back. The last session's route, whose guides the detailed router
+reads, kept 10 gcells one track over (the stage accepts up to 20). The
+design has 150,871 cells, 8,157 of them hold buffers.
+
+The last session reads its hold with every input's minimum delay 25 ps
+earlier than the SDC gives it (``tighten_input_hold``), so the -17.9 ps
+there is against that margin.
+
+The placement at the tree stage, cells coloured by unit, is
+``doc/floorplan_lanes.png``; the designed distribution, clock gates and
+buffers drawn over it is ``doc/clock_tree.png``. Both come from
+``flow/picture.tcl`` (``STAGE=8_cts``) and ``flow/picture.py``.
