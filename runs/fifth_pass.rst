@@ -93,3 +93,26 @@ The placement at the tree stage, cells coloured by unit, is
 ``doc/floorplan_lanes.png``; the designed distribution, clock gates and
 buffers drawn over it is ``doc/clock_tree.png``. Both come from
 ``flow/picture.tcl`` (``STAGE=8_cts``) and ``flow/picture.py``.
+
+Detailed route
+==============
+
+``make -f flow/Makefile gds ROUTE_THREADS=14`` started the route at 00:20
+from the new ``10_grt`` (1.14 um gcells, 64 passes at most), with nothing
+else heavy on the machine. From ``build/flow/logs/11_route.log``::
+
+  [INFO DRT-0199]   Number of violations = 75545.
+  [INFO DRT-0267] cpu time = 14:50:37, elapsed time = 01:08:55, memory = 23539.55 (MB), peak = 29196.29 (MB)
+  Total wire length = 1310754 um.
+  Total number of vias = 1888064.
+
+=======  ============  ===========  ============  ===========
+Pass     Violations    Time         Fourth        Third
+=======  ============  ===========  ============  ===========
+0        75,545        1 h 9 min    150,385       63,293
+=======  ============  ===========  ============  ===========
+
+The first pass left half the fourth layout's violations in half the time,
+with 24% less wire (third layout 1,239,315 um). They are again mostly
+end-of-line keep-out and shorts on M2, M3 and M4 (14,340 end-of-line
+keep-out and 4,348 shorts on M2).
