@@ -50,4 +50,8 @@ fourth_pass          79acadd   repair on tree   +5.6      0         +7.4       -
 fourth_pass          79acadd   global route     +11.3     0         +5.0       0         -       -
 fourth_pass          fad9cc3   global route     -         -         -          2         -       -
 fourth_pass          c0e20d9   3 route passes   -         -         -          -         53,071  -
+fifth_pass           scratch   clock tree       -         -         -          339       -       -
+fifth_pass           ec73f2a   repair on tree   +11.2     0         +5.1       -         -       -
+fifth_pass           ec73f2a   global route     +11.5     0         +5.1       0         -       -
+fifth_pass           ec73f2a   detailed, 1st    -         -         -          -         75,545  -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

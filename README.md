@@ -24,18 +24,18 @@ and the record sets per entry (125,929 logic cells against 152,543, die
 mutants, equivalence, gate-level, scan and reset simulations pass,
 runs/entry_gates.rst). The lanes are placed as an ordered array and clk is
 distributed by a tree of our own. The fourth pass (runs/fourth_pass.rst)
-takes this design through the flow. With the lane boxes at the placement
-density the first global route overflowed by 27,870, so the boxes are now a
-quarter larger and global routing keeps less of M4 and M6 in reserve. The
-tree stage then reads 370.2 ps of insertion and 66.1 ps of skew on the
-placement estimate (349.9 and 66.0 ps with the denser boxes), and global
-routing ends without overflow after 22 congestion passes. Its detailed
-route is much harder than the third layout's: 1,727,205 um of wire (39%
-more), 150,385, 55,662 and 53,071 violations after the first three passes
-(63,293, 9,814 and 9,290 on the third layout), about two hours a pass at 12
-threads. The route had not ended when these figures were written (flow of
-commit c0e20d9, log of the route stage), so the fourth layout has no routed
-database, ECO, GDS or sign-off run yet. The flow no longer
+held every lane cell in boxes in lane index order; its detailed route left
+53,071 violations after three passes of two hours and was not resumed. The
+fifth pass (runs/fifth_pass.rst, flow of commit ec73f2a) takes the lanes'
+order from a free first placement and holds only their registers and clock
+gates. At the tree stage that gives 17% less half-perimeter wire, clk 363.1 ps of insertion
+and 66.5 ps of skew on the placement estimate, and a first global route
+without overflow in 5 minutes at 30.1% of the tracks (fourth layout 30
+minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
+running when these figures were written: 75,545 violations after the first
+pass (fourth layout 150,385) in 1 hour 9 minutes at 14 threads. The fifth
+layout therefore has no routed database, ECO, GDS or sign-off run yet in
+these figures. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
 layout's rst_n hold miss, and a hold ECO by Vt swap follows the setup ECO on
 the routed database. The leakage recovery, its own sign-off configuration
@@ -236,17 +236,15 @@ Open:
   registers, and setup before repair is -137.5 ps on a shifter gate copy's
   enable.
 - the entry gates, the designed tree and the lane array are not yet in a
-  routed layout. The fourth pass reached global routing (0 overflow in the
-  first route; the last session's route left 2 gcells over and now accepts
-  up to 20), and its detailed route had left 53,071 violations after three
-  passes of about two hours each when these figures were written. A route
-  restarted from a saved partial database starts again at pass 0 (tried on
-  the flow's small example design), so the route needs a session of its own
-  (runs/fourth_pass.rst). The lane array costs 29% more wire than a free placement
-  (1,782,244 against 1,389,402 um in a first global route) and uses 37.7% of
-  the tracks, and the session after the incremental reroute read -1,240.2 ps
-  of setup, which is not traced. The hold buffers number 7,558 before
-  detailed routing.
+  routed layout. The fourth pass's detailed route (lanes in index order,
+  every lane cell held) had 53,071 violations after three passes of about
+  two hours and was stopped by the end of its session; a route restarted
+  from a saved partial database starts again at pass 0, so it was not
+  resumed (runs/fourth_pass.rst). The fifth pass (runs/fifth_pass.rst)
+  reached global routing without overflow and its detailed route was in
+  progress when these figures were written. Its array costs 16% more
+  half-perimeter wire than a free placement, and the hold buffers number
+  8,157 before detailed routing.
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
