@@ -110,6 +110,7 @@ else heavy on the machine. From ``build/flow/logs/11_route.log``::
 Pass     Violations    Time         Fourth        Third
 =======  ============  ===========  ============  ===========
 0        75,545        1 h 9 min    150,385       63,293
+1        15,242        1 h 6 min    55,662        9,814
 =======  ============  ===========  ============  ===========
 
 The first pass left half the fourth layout's violations in half the time,
