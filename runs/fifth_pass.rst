@@ -111,6 +111,7 @@ Pass     Violations    Time         Fourth        Third
 =======  ============  ===========  ============  ===========
 0        75,545        1 h 9 min    150,385       63,293
 1        15,242        1 h 6 min    55,662        9,814
+2        14,379        51 min       53,071        9,290
 =======  ============  ===========  ============  ===========
 
 The first pass left half the fourth layout's violations in half the time,

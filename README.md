@@ -32,9 +32,9 @@ gates. At the tree stage that gives 17% less half-perimeter wire, clk 363.1 ps o
 and 66.5 ps of skew on the placement estimate, and a first global route
 without overflow in 5 minutes at 30.1% of the tracks (fourth layout 30
 minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
-running when these figures were written: 75,545 and 15,242 violations
-after the first two passes (fourth layout 150,385 and 55,662), about an hour
-each at 14 threads. The fifth
+running when these figures were written: 75,545, 15,242 and 14,379
+violations after the first three passes (fourth layout 150,385, 55,662 and
+53,071), about an hour each at 14 threads. The fifth
 layout therefore has no routed database, ECO, GDS or sign-off run yet in
 these figures. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
