@@ -34,7 +34,8 @@ without overflow in 5 minutes at 30.1% of the tracks (fourth layout 30
 minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
 running when these figures were written: 75,545, 15,242 and 14,379
 violations after the first three passes (fourth layout 150,385, 55,662 and
-53,071), about an hour each at 14 threads. The fifth
+53,071), about an hour each at 14 threads, then 1,291, 230, 72, 11 and 11,
+with the ninth pass under way after 3 hours 56 minutes. The fifth
 layout therefore has no routed database, ECO, GDS or sign-off run yet in
 these figures. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
