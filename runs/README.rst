@@ -54,5 +54,5 @@ fifth_pass           scratch   clock tree       -         -         -          3
 fifth_pass           ec73f2a   repair on tree   +11.2     0         +5.1       -         -       -
 fifth_pass           ec73f2a   global route     +11.5     0         +5.1       0         -       -
 fifth_pass           ec73f2a   detailed, 1st    -         -         -          -         75,545  -
-fifth_pass           ec73f2a   detailed, 8th    -         -         -          -         11      -
+fifth_pass           ec73f2a   detailed, clean  -         -         -          -         0       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

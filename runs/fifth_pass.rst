@@ -114,7 +114,7 @@ Pass     Violations    Time         Fourth        Third
 2        14,379        51 min       53,071        9,290
 3        1,291         23 min       -             439
 4        230           7 min        -             28
-5 to 7   72, 11, 11    a few min    -             2, 2, 0
+5 to 8   72, 11, 11, 0 a few min    -             2, 2, 0
 =======  ============  ===========  ============  ===========
 
 The first pass left half the fourth layout's violations in half the time,
@@ -123,7 +123,7 @@ end-of-line keep-out and shorts on M2, M3 and M4 (14,340 end-of-line
 keep-out and 4,348 shorts on M2).
 
 As on the third layout, the fourth pass (pass 3) is where most violations
-went. The route was in its ninth pass with 11 violations left at 04:16,
-when this record was written, after 3 hours 56 minutes; the ECO, fill,
-GDS, our own checks and the sign-off groups follow it in the same ``make``
-run and a waiter script, and their figures are not in this record.
+went. The route ended clean after nine passes in 4 hours 1 minute (14,437 s
+in the make log), with no antenna violation. The ECO, fill, GDS, our own
+checks and the sign-off groups follow it in the same ``make`` run and a
+waiter script; their figures are not in this record.

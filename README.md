@@ -34,10 +34,10 @@ without overflow in 5 minutes at 30.1% of the tracks (fourth layout 30
 minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
 running when these figures were written: 75,545, 15,242 and 14,379
 violations after the first three passes (fourth layout 150,385, 55,662 and
-53,071), about an hour each at 14 threads, then 1,291, 230, 72, 11 and 11,
-with the ninth pass under way after 3 hours 56 minutes. The fifth
-layout therefore has no routed database, ECO, GDS or sign-off run yet in
-these figures. The flow no longer
+53,071), about an hour each at 14 threads, then 1,291, 230, 72, 11, 11 and
+0: clean after nine passes in 4 hours 1 minute. The fifth
+layout's ECO, GDS and sign-off run had not ended when these figures were
+written. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
 layout's rst_n hold miss, and a hold ECO by Vt swap follows the setup ECO on
 the routed database. The leakage recovery, its own sign-off configuration
@@ -243,8 +243,8 @@ Open:
   two hours and was stopped by the end of its session; a route restarted
   from a saved partial database starts again at pass 0, so it was not
   resumed (runs/fourth_pass.rst). The fifth pass (runs/fifth_pass.rst)
-  reached global routing without overflow and its detailed route was in
-  progress when these figures were written. Its array costs 16% more
+  routes clean (nine passes, 4 hours 1 minute); its ECO, GDS and
+  sign-off run had not ended when these figures were written. Its array costs 16% more
   half-perimeter wire than a free placement, and the hold buffers number
   8,157 before detailed routing.
 - the RTL bench runs about six times slower with the entry gates, since the
