@@ -124,6 +124,7 @@ keep-out and 4,348 shorts on M2).
 
 As on the third layout, the fourth pass (pass 3) is where most violations
 went. The route ended clean after nine passes in 4 hours 1 minute (14,437 s
-in the make log), with no antenna violation. The ECO, fill, GDS, our own
+in the make log), 1,290,265 um and 1,782,626 vias, with no antenna
+violation. The ECO, fill, GDS, our own
 checks and the sign-off groups follow it in the same ``make`` run and a
 waiter script; their figures are not in this record.
