@@ -125,6 +125,49 @@ keep-out and 4,348 shorts on M2).
 As on the third layout, the fourth pass (pass 3) is where most violations
 went. The route ended clean after nine passes in 4 hours 1 minute (14,437 s
 in the make log), 1,290,265 um and 1,782,626 vias, with no antenna
-violation. The ECO, fill, GDS, our own
-checks and the sign-off groups follow it in the same ``make`` run and a
-waiter script; their figures are not in this record.
+violation.
+
+ECO and own checks
+==================
+
+``flow/eco.sh`` on the extracted route (``build/flow/logs/11_eco.log``)::
+
+  setup round 1, 69 cells to SLVT: setup -1.0 ps, tns -1.0 ps, hold 16.4 ps
+  setup round 2, 5 cells to SLVT: setup 17.4 ps, tns 0.0 ps, hold 16.4 ps
+  func FF, find: setup 193.2 ps, tns 0.0 ps, hold -12.6 ps
+  45 swaps proposed, 0 taken back for setup, 45 kept; setup at SS 17.4 -> 17.4 ps
+  func FF, find: setup 193.2 ps, tns 0.0 ps, hold -2.1 ps
+  2 swaps proposed, 0 taken back for setup, 2 kept; setup at SS 17.4 -> 17.4 ps
+  eco: round 3, no cell left to swap on the hold paths under the target
+  net_names: 0 nets renamed apart from instances of the same name
+
+One scan link stays under zero in our own extracted timing (lane 27,
+q_store[176] SI, -2.1 ps at FF), with no cell left on it to swap. The tree
+stage now names its nets apart from its cells, so the renaming found
+nothing. Fill, the final database and the GDS followed (28 s and 45 s).
+
+Our own checks on the final layout:
+
+=========================================  ===============  =================
+Check                                      Target           Fifth layout
+=========================================  ===============  =================
+clk insertion at SS, all sinks             <= 350 ps        371.2 ps, miss
+clk skew at SS, all sinks                  <= 80 ps         70.5 ps
+hclk insertion and skew at SS              <= 350, 80 ps    79.2 ps, 7.7 ps
+Vt mix                                     SLVT <= 35%,     21.3% SLVT,
+                                           RVT >= 30%       52.4% RVT
+cells (fill, decap, taps, macros out)      -                151,008
+utilization, final                         -                55.6%
+scan shift simulation                      every chain      pass, 16 chains,
+                                                            27,342 flops
+four-state reset simulation                4 cases          pass, 4 of 4
+=========================================  ===============  =================
+
+Clock figures are ``scripts/block_figures.tcl`` on ``12_final`` with its own
+extraction; the simulations are ``scripts/netlist_sim/netlist_sim.sh scan``
+and ``reset``. This is the first routed layout on which clk skew meets its
+target (third layout 128.3 ps). Insertion grew from 363.1 ps on the
+placement estimate to 371.2 ps routed and still misses, with the trunk and
+H-tree as its limiting cause. Sign-off's placement and LVS checks passed on
+this GDS (``--only layout,decks``, own output folder); its other groups had
+not reported when this record was written.
