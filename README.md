@@ -35,9 +35,11 @@ minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
 running when these figures were written: 75,545, 15,242 and 14,379
 violations after the first three passes (fourth layout 150,385, 55,662 and
 53,071), about an hour each at 14 threads, then 1,291, 230, 72, 11, 11 and
-0: clean after nine passes in 4 hours 1 minute. The fifth
-layout's ECO, GDS and sign-off run had not ended when these figures were
-written. The flow no longer
+0: clean after nine passes in 4 hours 1 minute. On the
+routed fifth layout clk reads 371.2 ps of insertion and 70.5 ps of skew
+(skew met, insertion not), setup +17.4 ps after the ECO in our own timing,
+and scan shift and reset simulations pass; its full sign-off run has not
+been made. The flow no longer
 frees test_mode in functional sessions, which was the cause of the third
 layout's rst_n hold miss, and a hold ECO by Vt swap follows the setup ECO on
 the routed database. The leakage recovery, its own sign-off configuration
@@ -221,32 +223,26 @@ Closed:
   and reset simulations on their placed netlist (runs/entry_gates.rst)
 - the four-state reset simulation covers both resets in either order and
   each alone
+- clk skew: 70.5 ps at SS over all sinks on the routed fifth layout against
+  80 ps (scripts/block_figures.tcl); its scan shift and four-state reset
+  simulations pass (16 chains, 27,342 flops; 4 of 4 cases)
 
 Open:
 
 - hold on the third layout: rst_n into the reset synchronizer's first flop in shift mode (-13.4 ps at FF, -1.5 ps at TT) and one scan link in lane 8 (-0.9 ps at FF). The cause of the rst_n miss was the flow's freeing of test_mode in functional sessions, now removed, and a hold ECO by Vt swap now follows the setup ECO (runs/fourth_pass.rst). Neither has yet been through a sign-off run.
 - the third layout's sign-off run did not end in this session: clock-pin slew at TT, port skew, IR drop and the routing check are not judged on it (the second layout missed the first two: 76 pins at 86.7 ps, one register 70.1 ps off).
-- clock tree: the third layout's builder tree reads 409.6 ps of insertion
-  and 128.3 ps of skew on clk against 350 and 80 ps. The designed tree with
-  the lane array reads 366.8 / 70.7 ps at the tree stage on the old RTL
-  (runs/clock_tree_designed.rst) and 349.9 / 66.0 ps with the entry gates
-  (runs/clock_tree_gated.rst), on the placement estimate; neither has been
-  routed. Its limiting cause is the trunk and H-tree (tap outputs at 224 to
-  238 ps), whose wire is estimated on M5 while it is routed double width on
-  M6 and M7. With the entry gates, 2,639 register clock pins read over the
-  flow's 50 ps at SS (worst 57.6 ps) behind ICGx5 gates of 28 to 31
-  registers, and setup before repair is -137.5 ps on a shifter gate copy's
-  enable.
-- the entry gates, the designed tree and the lane array are not yet in a
-  routed layout. The fourth pass's detailed route (lanes in index order,
-  every lane cell held) had 53,071 violations after three passes of about
-  two hours and was stopped by the end of its session; a route restarted
-  from a saved partial database starts again at pass 0, so it was not
-  resumed (runs/fourth_pass.rst). The fifth pass (runs/fifth_pass.rst)
-  routes clean (nine passes, 4 hours 1 minute); its ECO, GDS and
-  sign-off run had not ended when these figures were written. Its array costs 16% more
-  half-perimeter wire than a free placement, and the hold buffers number
-  8,157 before detailed routing.
+- clock insertion: the routed fifth layout reads 371.2 ps on clk against
+  350 ps (scripts/block_figures.tcl on its final database, flow of ec73f2a,
+  runs/fifth_pass.rst); the third layout's builder tree read 409.6 ps. The
+  limiting cause is the trunk and H-tree (tap outputs at 224 to 238 ps at
+  the tree stage, runs/clock_tree_gated.rst), whose wire is estimated on M5
+  while it is routed double width on M6 and M7.
+- the fifth layout (entry gates, designed tree, lane array) routes clean and
+  has its ECO and GDS, but no full sign-off run yet: only placement and LVS
+  have passed on it. Our own extracted timing reads setup +17.4 ps at SS and
+  one scan link in lane 27 at -2.1 ps hold at FF, with no cell left on it
+  for the hold ECO to swap. The hold buffers number 8,157 before detailed
+  routing, and the route takes about four hours at 14 threads.
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
