@@ -171,3 +171,27 @@ placement estimate to 371.2 ps routed and still misses, with the trunk and
 H-tree as its limiting cause. Sign-off's placement and LVS checks passed on
 this GDS (``--only layout,decks``, own output folder); its other groups had
 not reported when this record was written.
+
+Sign-off groups
+===============
+
+Two partial runs on this GDS, each with its own output folder
+(``signoff run signoff/pinnacle_ldpc.toml --only timing`` and ``--only
+layout,decks``, 6 cores each), reported by 05:54: placement, LVS, power,
+grid, IR drop, parasitics and corners pass. Three items fail::
+
+  OPEN  slack  hold/func/FF: -0.002144 ns, g_lane[15] q_store[13] QN to g_lane[27] q_store[176] SI; 1 of 56895 endpoints
+  FAIL  electrical  slew/func/SS: 4 pins over; worst u_decoder/u_back_shifter/_10269_/B1 0.3253 ns (at most 0.32)
+                    capacitance/func/SS: 1 pins over; u_decoder/u_forward_shifter/_12178_/Y 23.23 fF (at most 23.04)
+  FAIL  drc  rule/M6.W.3: 52 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+             rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+
+Setup passes in every mode and corner. The hold miss is the link that our
+own ECO could not mend. The DRC markers come from the tree's non-default
+rule, 0.064 um on M6 and M7, which is exactly twice the minimum width (the
+width table noted in runs/clock_tree_gated.rst); the fix is a width the
+rule allows. Slew and capacitance miss on the shifters by under 2%, on
+pins that the repair's slew margin did not reach. The other timing checks
+(slack in full, clocks, sdc, constrained, exceptions) and the logic and
+function groups had not reported when this was written, so the layout has
+no full sign-off run.

@@ -238,8 +238,13 @@ Open:
   the tree stage, runs/clock_tree_gated.rst), whose wire is estimated on M5
   while it is routed double width on M6 and M7.
 - the fifth layout (entry gates, designed tree, lane array) routes clean and
-  has its ECO and GDS, but no full sign-off run yet: only placement and LVS
-  have passed on it. Our own extracted timing reads setup +17.4 ps at SS and
+  has its ECO and GDS, but no full sign-off run yet: placement and LVS
+  have passed on it, with power, grid, IR drop, parasitics and corners.
+  Partial sign-off runs fail DRC on the tree's non-default width (M6.W.3 52
+  markers, M7.W.3 2: 0.064 um is twice the minimum width, which the deck
+  forbids), 4 back-shifter slew pins at 325.3 ps against 320 and one
+  forward-shifter pin at 23.23 fF against 23.04 (runs/fifth_pass.rst).
+  Our own extracted timing reads setup +17.4 ps at SS and
   one scan link in lane 27 at -2.1 ps hold at FF, with no cell left on it
   for the hold ECO to swap. The hold buffers number 8,157 before detailed
   routing, and the route takes about four hours at 14 threads.
