@@ -195,3 +195,56 @@ pins that the repair's slew margin did not reach. The other timing checks
 (slack in full, clocks, sdc, constrained, exceptions) and the logic and
 function groups had not reported when this was written, so the layout has
 no full sign-off run.
+
+Closing runs on the routed layout
+=================================
+
+Four more sign-off groups ran on the first GDS of this layout (``--only
+clocks,sdc,constrained,exceptions,routing,antenna``, own output folder,
+4 jobs): all pass. Clocks pass every item, so the pending row for clocks
+was removed:
+
+================================  ==============  =========================
+Item                              Limit           Fifth layout
+================================  ==============  =========================
+clock-pin slew at TT              <= 60 ps        58.6 ps (lane 22
+                                                  post_out[5]), 0 of 27,354
+port registers from the mean      <= 50 ps        27.5 ps SS, 28.6 ps TT,
+clk arrival, functional mode                      31.0 ps FF (fifo_room)
+the same, hclk                    <= 125 ps       4.3 to 5.3 ps
+routing: opens, shorts, rules     0               0 of 151,344 nets open,
+                                                  0 shorts, 0 violations
+sdc, constrained, exceptions      pass            21 of 21, 19 of 19, 3 of 3
+================================  ==============  =========================
+
+Tree width. ``flow/final.tcl`` now widens the tree's non-default wires on
+M6 and M7 from 0.064 um, which the deck forbids as an even multiple of the
+0.032 um minimum (M6.W.3 and M7.W.3, 54 markers), to 0.096 um, three times
+the minimum. The route kept 0.064 um of spacing around those wires, so
+0.048 um stays on each side; only the rule changes and no wire moves (137
+nets). The tree stage itself still asks for 0.064 um: setting the width
+there reroutes the whole block (about four hours), which did not fit this
+pass.
+
+ECO with new cells. The hold link and the slew and capacitance pins need
+new cells, since no flavour swap mends them: the slew pins hang on an
+OR3x1 driving 28 fF over 72 um of wire, the capacitance pin is an AOI21x1
+driving 91 um to one flop, and the hold link has no cell between the two
+flops, whose launching flop is already RVT. An ECO stage was written that
+puts a BUFx4f at each of the two drivers and a BUFx2 before each of the two
+scan inputs under the hold ECO's targets, legalizes only the new cells, and
+routes only the touched nets by giving only them global routes. Its find
+sessions listed exactly the nets and pins above. The detailed router,
+opened on the routed database in a fresh session, still visits every
+worker of the die in its first pass (about 26 GB at 12 threads, 25 minutes
+for the pass), and stopped with DRT-1231 (a pin without access point) on
+pins of nets that no edit touched: lane 7's final_record[38] D three
+times, and, once that net was routed as well, lane 30's q_store[94] SE at
+70% of the pass. The same error has been reported after ECO routes
+elsewhere. A list of every net with a pin that the router's pin access
+leaves without a preferred access point (1,710 nets, the first of them on
+an SRAM's pins) did
+not contain the first of them, so it does not predict the stops; and the
+``pin_access`` command, run in the ECO session, took the wires off every
+net in the database. The stage is kept off the flow (branch eco-route)
+and the four pins stay open in the pending rows.
