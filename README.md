@@ -7,46 +7,45 @@ max-log 256-QAM demapping, and releases 576 information bits every 1,920 cycles,
 300 Mb/s at 1.0 GHz. It is one flat ASAP7 block with five SRAM macros and an
 AHB-Lite control port on the 400 MHz fabric clock.
 
-![Routed block (third layout), cells coloured by unit](doc/layout_routed.png)
+![Routed block (fifth layout), cells coloured by unit](doc/layout_routed.png)
 
 The routed design: lanes in blue, shifters orange, record unit green,
 demapper red, output stage brown, macros grey (LLR and symbol memories on the
 west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
-The block is not signed off. The RTL of the laid-out design has been through
-every stage to GDS three times. The third layout (runs/third_pass.rst, flow
-of commit 96b3efc, sign-off run on dc4531b) routes clean, and our own scan shift and four-state reset simulations pass. Its full sign-off run (both modes at SS, TT and FF) had not ended when these figures were written, after 2 hours 5 minutes beside other runs. In it so far: setup is met everywhere (+13.5 ps); the slew limit is met (the second layout's 3 back-shifter pins are fixed, worst 296.7 ps against 320 at SS); the input-port hold misses of the second layout are gone except rst_n into the reset synchronizer in shift mode (-13.4 ps at FF, -1.5 ps at TT), and one scan link in lane 8 misses by 0.9 ps at FF; DRC, LVS, equivalence, the RTL proof, gate-level simulation, crossings, power, placement, grid, corners and parasitics pass. Clock-pin slew, port skew, IR drop and the routing check had not reported. Its clock tree is still the builder's and misses the insertion and skew targets.
+The block is not signed off. The fifth layout (runs/fifth_pass.rst) is the
+RTL with the entry clock gates (125,929 logic cells at synthesis, die 283.34
+x 190.08 um), the lanes as an ordered array and clk on a tree of our own. It
+comes from the flow at commit ec73f2a through routing and the ECO, and from
+commit 7897210 for the final stage, which widens the tree's non-default
+wires; its full sign-off run (`signoff run signoff/pinnacle_ldpc.toml
+--record` on 7897210, about 2 hours beside the leakage recovery) ended
+SIGNOFF FAIL. What passes there: setup in both modes at SS, TT and FF; the
+clock checks (clock-pin slew 58.6 ps at TT against 60, port registers 27.5
+to 31.0 ps from the mean arrival against 50); LVS, routing (no open, short
+or rule violation), IR drop, grid, placement, power, parasitics, corners,
+sdc, constrained and exceptions; equivalence of the final netlist with the
+synthesized one, gate-level simulation (24 of 24), bench, coverage, mutants,
+structure and crossings. What is open, each with a pending row:
 
-Main has moved on since that layout. The RTL now clocks the lanes' Q store
-and the record sets per entry (125,929 logic cells against 152,543, die
-53,857 um2 against 59,406 at 48% starting utilization; bench, coverage,
-mutants, equivalence, gate-level, scan and reset simulations pass,
-runs/entry_gates.rst). The lanes are placed as an ordered array and clk is
-distributed by a tree of our own. The fourth pass (runs/fourth_pass.rst)
-held every lane cell in boxes in lane index order; its detailed route left
-53,071 violations after three passes of two hours and was not resumed. The
-fifth pass (runs/fifth_pass.rst, flow of commit ec73f2a) takes the lanes'
-order from a free first placement and holds only their registers and clock
-gates. At the tree stage that gives 17% less half-perimeter wire, clk 363.1 ps of insertion
-and 66.5 ps of skew on the placement estimate, and a first global route
-without overflow in 5 minutes at 30.1% of the tracks (fourth layout 30
-minutes, 37.7%), with setup at +11.5 ps after repair. Its detailed route was
-running when these figures were written: 75,545, 15,242 and 14,379
-violations after the first three passes (fourth layout 150,385, 55,662 and
-53,071), about an hour each at 14 threads, then 1,291, 230, 72, 11, 11 and
-0: clean after nine passes in 4 hours 1 minute. On the
-routed fifth layout clk reads 371.2 ps of insertion and 70.5 ps of skew
-(skew met, insertion not), setup +17.4 ps after the ECO in our own timing,
-and scan shift and reset simulations pass; its full sign-off run has not
-been made. The flow no longer
-frees test_mode in functional sessions, which was the cause of the third
-layout's rst_n hold miss, and a hold ECO by Vt swap follows the setup ECO on
-the routed database. The leakage recovery, its own sign-off configuration
-and the hand-off views are part of `make signoff`; the recovery has run on
-the third layout (TT standard-cell leakage 463.1 to 84.3 uW, 95.0% RVT, setup
-at SS +13.5 to +5.2 ps in our own timing, runs/leakage_recovery.rst), but no
-recovered layout has been signed off.
+- hold: one scan link, lane 15 q_store[13] to lane 27 q_store[176] SI,
+  -2.1 ps at FF (1 of 56,895 endpoints), with no cell left on it for the
+  hold ECO by Vt swap;
+- electrical: 4 back-shifter pins at 325.3 ps against 320 ps at SS, and one
+  forward-shifter pin at 23.23 to 23.34 fF against 23.04 fF; both need new
+  cells, and the ECO stage that adds them did not route (runs/fifth_pass.rst);
+- DRC: 3 markers at one point of a leaf tree net, where a router patch
+  stands 0.006 um out of the widened wire (54 markers before the widening);
+- the RTL proof: 1,550 demapper registers and 8 SRAM inputs read as
+  differing, the same on the placed netlist of this synthesis, while
+  equivalence with the synthesized netlist and gate-level simulation pass;
+  cause not traced;
+- clk insertion: 371.2 ps against 350 ps (skew 71.2 ps, met).
+
+Our own checks on this layout pass: scan shift (16 chains, 27,342 flops),
+four-state reset (4 of 4 cases). The leakage recovery ran on it, but the
+recovered layout has not been signed off.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
@@ -56,48 +55,51 @@ recovered layout has been signed off.
 
 ## Targets and results
 
-The third layout comes from the flow at commit 96b3efc (RTL unchanged since
-64eb97d) through routing and the setup ECO of `flow/eco.tcl`, run on an empty
-build folder. Its sign-off column is `signoff run signoff/pinnacle_ldpc.toml
---record` on commit dc4531b (runs/signoff.csv), which differs from 96b3efc
-in tests and documents only. The second layout's column is the full run of
-runs/second_pass.rst (flow of e6d1911). Timing is at SS 0.63 V 100 C (setup)
-and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold uncertainty.
-The SRAM timing views are typical only, so every SRAM figure is an estimate.
+The fifth layout's column is the full sign-off run on commit 7897210
+(`signoff run signoff/pinnacle_ldpc.toml --record`; flow of ec73f2a through
+the ECO, final stage of 7897210) and our own checks on the same database
+(build/sixth). The third layout's column is runs/third_pass.rst (flow of
+96b3efc, sign-off run on dc4531b, which did not end). Timing is at SS 0.63 V
+100 C (setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps
+hold uncertainty. The SRAM timing views are typical only, so every SRAM
+figure is an estimate.
 
-| Item | Target | Second layout | Third layout |
+| Item | Target | Third layout | Fifth layout |
 |---|---|---|---|
-| throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`) | same RTL |
-| bench, bit-exact to the model | 12 runs pass | pass, 16 of 16 items | pass, 16 of 16 items |
-| coverage, lines and branches | 90% | pass | pass |
-| mutants | 26 of 30, 14 of 20 control | pass | pass |
+| throughput, workload run | >= 300 Mb/s | 300.000 Mb/s (`make bench`) | same (bench 16 of 16) |
+| bench, coverage, mutants | pass | pass | pass (mutants 2 of 2, one survivor listed) |
 | equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
-| RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
+| RTL proof of the final netlist | proved | pass, 6 of 6 | FAIL, 4 of 6 (pending row; same on the placed netlist) |
 | gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
-| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
-| logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | 152,540, pass |
-| cells, routed | - | 177,651 | 178,005 |
-| detailed route | clean | 0 after 8 passes, 1,240,881 um, 1 h 29 min | 0 after 8 passes, 1,239,315 um, 1,951,296 vias, 3 h 35 min beside other runs, 33.6 GB peak |
-| placement, grid, macros | pass | pass | placement and grid pass; macros not yet reported |
-| DRC and LVS of the GDS | pass | pass, 3 of 3 and 7 of 7 | pass, 3 of 3 and 7 of 7 |
-| power on the workload | - | 97.9 mW | pass, 4 of 4 (figure not recorded) |
-| static IR drop | <= 2% per rail | VDD 8.4 mV (1.20%), VSS 5.5 mV | not reported when written |
-| setup, worst over modes and corners | WNS >= 0 | +12.6 ps | +13.5 ps (func SS) |
-| hold | >= 0 at SS, TT, FF | -15.3 ps func FF (scan_in[3]); -18.2 ps shift FF (rst_n) | -0.9 ps func FF (one scan link in lane 8); -13.4 ps shift FF and -1.5 ps shift TT (rst_n) |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps (333.0 ps) | pass (worst 296.7 ps at SS) |
-| clock-pin slew at TT | <= 60 ps | 76 of 27,161 pins over (86.7 ps) | not reported when written |
-| port registers near the mean clock arrival | within 50 ps | one register 70.1 ps off | not reported when written |
-| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 420.9 ps | 409.6 ps |
-| clock skew at SS, clk, all sinks | <= 80 ps | 144.6 ps | 128.3 ps |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.6 ps, 23.3 ps | 138.1 ps, 24.6 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.0% SLVT, 57.9% RVT | 21.0% SLVT, 57.6% RVT, 21.4% LVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 461.3 uW; no recovery run | 463.1 uW closed; 84.3 uW after the recovery, 70,165 cells moved (runs/leakage_recovery.rst) |
-| outline | 3:2 at 48% starting utilization, die at most 59,407 um2 | die 298.94 x 198.72 um (59,406 um2) | same |
-| utilization, routed | - | 53.8% | 53.9% |
-| scan | 16 chains, 15 balanced on clk, one on hclk | pass, 27,149 flops | pass, 16 chains, 27,149 flops, 54,298 bits |
-| four-state reset | no control output unknown after reset | pass, one order | pass, 4 of 4 cases |
+| structure and crossings | pass | pass | pass, 7 of 7 each |
+| logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | 125,929, pass |
+| cells, routed (fill, decap, taps, macros out) | - | - | 151,008 |
+| detailed route | clean | 0 after 8 passes, 3 h 35 min | 0 after 9 passes, 1,290,265 um, 1,782,626 vias, 4 h 1 min at 14 threads |
+| routing check (opens, shorts, rules) | pass | not reported | pass, 6 of 6 |
+| placement, grid | pass | pass | pass |
+| DRC | pass | pass | FAIL: 3 markers at one point (54 before the tree wires were widened) |
+| LVS | pass | pass | pass, 7 of 7 |
+| power on the workload, IR drop | drop <= 2% per rail | pass | power pass, 4 of 4; IR drop not reported when written |
+| setup, worst over modes and corners | WNS >= 0 | +13.5 ps | met everywhere (+17.4 ps at SS in our own timing) |
+| hold | >= 0 at SS, TT, FF | -0.9 ps func FF; -13.4 ps shift FF (rst_n) | -2.1 ps at FF, one scan link (1 of 56,895) |
+| slew and capacitance | Liberty's and the SDC's limits | pass | 4 pins at 325.3 ps (320), 1 pin at 23.34 fF (23.04) |
+| clock-pin slew at TT | <= 60 ps | not reported | 58.6 ps, pass |
+| port registers near the mean clock arrival | within 50 ps | not reported | 27.5 to 31.0 ps, pass |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 409.6 ps | 371.2 ps, miss |
+| clock skew at SS, clk, all sinks | <= 80 ps | 128.3 ps | 71.2 ps |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 138.1 ps, 24.6 ps | 79.2 ps, 7.7 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.0% SLVT, 57.6% RVT | 21.3% SLVT, 52.4% RVT |
+| TT standard-cell leakage | lower after recovery | 463.1 uW; 84.3 uW recovered | 440.2 uW; 113.4 uW after the recovery (64,765 cells moved), not signed off |
+| outline | die at most 59,407 um2 | 59,406 um2 | 283.34 x 190.08 um (53,857 um2) |
+| utilization, routed | - | 53.9% | 55.6% |
+| scan | 16 chains | pass, 27,149 flops | pass, 16 chains, 27,342 flops, 54,684 bits |
+| four-state reset | no control output unknown after reset | pass, 4 of 4 | pass, 4 of 4 |
 
-The third layout's sign-off run had not ended when these figures were written, so it has no verdict and runs/signoff.csv still holds the second layout's record. Slack is open (three hold items above), and the pending row for electrical was removed because nothing fails under it any more. The block is not signed off.
+The leakage recovery on the fifth layout (`make -f flow/Makefile leakage`,
+about 1 h 50 min beside the sign-off run) read setup at SS +17.4 to +5.3 ps
+and hold at FF -2.1 to +0.2 ps in our own timing; its sign-off run
+(`signoff/pinnacle_ldpc_leakage.toml`) was started but had not ended when
+these figures were written.
 
 ## Required tools
 
@@ -216,7 +218,13 @@ Closed:
 - three passes to GDS on the RTL of 64eb97d: floorplan, power grid, scan
   chains, placement, clock tree, repair at SS and FF, global routing without
   overflow, detailed routing to zero violations, fill and GDS
-- on the third layout: slew and capacitance (sign-off's electrical check has nothing under its pending row), setup in both modes at every corner, the input-port hold misses of sym_* and scan_in, DRC, LVS, equivalence, the RTL proof, gate-level simulation, crossings, power, placement and grid; every chain shifts through and no control output is unknown after reset in four reset cases
+- on the fifth layout (sign-off run on 7897210): setup in both modes at
+  every corner, the clock checks (clock-pin slew 58.6 ps at TT, port
+  registers within 31.0 ps of the mean arrival), LVS, routing, placement,
+  grid, power, parasitics, corners, sdc, constrained, exceptions,
+  equivalence, gate-level simulation, bench, coverage, mutants, structure
+  and crossings; every chain shifts through and no control output is
+  unknown after reset in four reset cases
 - cell count: sign-off's size check passes (152,540 logic cells on the
   laid-out RTL, 125,929 with the entry gates)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
@@ -229,30 +237,35 @@ Closed:
 
 Open:
 
-- hold on the third layout: rst_n into the reset synchronizer's first flop in shift mode (-13.4 ps at FF, -1.5 ps at TT) and one scan link in lane 8 (-0.9 ps at FF). The cause of the rst_n miss was the flow's freeing of test_mode in functional sessions, now removed, and a hold ECO by Vt swap now follows the setup ECO (runs/fourth_pass.rst). Neither has yet been through a sign-off run.
-- the third layout's sign-off run did not end in this session: clock-pin slew at TT, port skew, IR drop and the routing check are not judged on it (the second layout missed the first two: 76 pins at 86.7 ps, one register 70.1 ps off).
+- the fifth layout's sign-off run on 7897210 (SIGNOFF FAIL): hold -2.1 ps at
+  FF on one scan link (lane 15 q_store[13] to lane 27 q_store[176] SI) with
+  no cell left for the Vt-swap ECO; 4 back-shifter slew pins (325.3 ps
+  against 320) and one forward-shifter capacitance pin (23.34 fF against
+  23.04 at FF), which need new cells; DRC, 3 markers where a router patch
+  stands 0.006 um out of a widened tree wire; the RTL proof (1,550 demapper
+  registers and 8 SRAM inputs, the same on the placed netlist, cause not
+  traced). Each has a pending row with its figures.
+- the ECO stage with new cells (buffers at the two drivers, delay buffers
+  at the two scan inputs) is written but not in the flow: its route of the
+  touched nets from a fresh session stopped on pins of untouched nets
+  (DRT-1231), three times on the same pin and once on another after that
+  net was added (runs/fifth_pass.rst). Running the flow again from the tree
+  stage with the tree's width set there, more slew margin at repair and the
+  hold link's delay before routing is the alternative; it takes about five
+  and a half hours to GDS.
 - clock insertion: the routed fifth layout reads 371.2 ps on clk against
-  350 ps (scripts/block_figures.tcl on its final database, flow of ec73f2a,
-  runs/fifth_pass.rst); the third layout's builder tree read 409.6 ps. The
-  limiting cause is the trunk and H-tree (tap outputs at 224 to 238 ps at
-  the tree stage, runs/clock_tree_gated.rst), whose wire is estimated on M5
-  while it is routed double width on M6 and M7.
-- the fifth layout (entry gates, designed tree, lane array) routes clean and
-  has its ECO and GDS, but no full sign-off run yet: placement and LVS
-  have passed on it, with power, grid, IR drop, parasitics and corners.
-  Partial sign-off runs fail DRC on the tree's non-default width (M6.W.3 52
-  markers, M7.W.3 2: 0.064 um is twice the minimum width, which the deck
-  forbids), 4 back-shifter slew pins at 325.3 ps against 320 and one
-  forward-shifter pin at 23.23 fF against 23.04 (runs/fifth_pass.rst).
-  Our own extracted timing reads setup +17.4 ps at SS and
-  one scan link in lane 27 at -2.1 ps hold at FF, with no cell left on it
-  for the hold ECO to swap. The hold buffers number 8,157 before detailed
-  routing, and the route takes about four hours at 14 threads.
+  350 ps (scripts/block_figures.tcl on its final database); the third
+  layout's builder tree read 409.6 ps. The limiting cause is the trunk and
+  H-tree (tap outputs at 224 to 238 ps at the tree stage,
+  runs/clock_tree_gated.rst); widening the tree's M6 and M7 wires from 0.064
+  to 0.096 um left insertion at 371.2 ps.
+- the recovered fifth layout (TT leakage 440.2 to 113.4 uW) has not been
+  through its sign-off run, and the hand-off views have been built only in a
+  trial on a placed database (runs/leakage_recovery.rst).
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
   sign-off run and the leakage recovery), against its 20-minute aim.
-- the recovered third layout has not been signed off by `signoff/pinnacle_ldpc_leakage.toml`, and the hand-off views have been built only in a trial on a placed database (runs/leakage_recovery.rst).
 - the Liberty models are optimistic at the ports in that trial: their
   minimum clock to output equals the maximum, and their hold times at the
   symbol inputs read 21 to 48 ps below flat timing, so the integration notes
