@@ -55,4 +55,7 @@ fifth_pass           ec73f2a   repair on tree   +11.2     0         +5.1       -
 fifth_pass           ec73f2a   global route     +11.5     0         +5.1       0         -       -
 fifth_pass           ec73f2a   detailed, 1st    -         -         -          -         75,545  -
 fifth_pass           ec73f2a   detailed, clean  -         -         -          -         0       -
+fifth_pass           ec73f2a   ECO, own timing  +17.4     0         -2.1       -         0       -
+fifth_pass           7897210   ECO, sign-off    met       0         -2.1       -         0       -
+fifth_pass           7897210   leakage, own     +5.3      0         +0.2       -         0       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

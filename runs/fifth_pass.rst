@@ -248,3 +248,52 @@ not contain the first of them, so it does not predict the stops; and the
 ``pin_access`` command, run in the ECO session, took the wires off every
 net in the database. The stage is kept off the flow (branch eco-route)
 and the four pins stay open in the pending rows.
+
+Full sign-off run
+=================
+
+``signoff run signoff/pinnacle_ldpc.toml --record`` on commit 7897210 (the
+layout above with the tree's wires widened by ``flow/final.tcl``), started
+at 09:20 beside the leakage recovery and our own checks:
+
+===========  ==========================================================
+Group        Result
+===========  ==========================================================
+pass         lock, size, design, bench (16 of 16), structure, coverage,
+             equiv (6 of 6), mutants, gatesim (24 of 24), placement,
+             crossings, power, LVS (7 of 7), parasitics, corners, grid
+open         slack: hold -2.105 ps at FF in both modes, the one scan link
+             above (1 of 56,895 endpoints); setup met everywhere
+open         electrical: the 4 slew pins (325.3 ps) and 1 capacitance
+             pin (23.23 to 23.34 fF) above
+fail         DRC: M6.AUX.3 (2) and M6.W.3 (1) at (170.42, 110.54) um, on
+             clk_tree_lane_26_1_net, where the router's patch, 0.064 um
+             tall and reaching 0.022 um past a wire end, stands 0.006 um
+             out of the widened wire's end; the 54 width markers of the
+             first GDS are gone. The other 20 patches on the tree's M6
+             and M7 wires lie inside the widened wires (read from the
+             DEF). The deck ran on 116 of the die's 580 windows.
+fail         rtl: 1,550 of 26,936 registers (u_demapper.post_shift) and
+             8 inputs of the lower posterior SRAM read as differing from
+             the RTL; 609 RTL registers (u_demapper.u_datapath.base[7])
+             and 561 netlist registers (u_demapper.post_shift[0]) have no
+             partner. ``--only rtl`` with a copy of the configuration
+             whose database is ``7_place`` (same synthesis) gave the same
+             result, so the layout steps did not cause it; equivalence of
+             the final netlist with the synthesized one and gate-level
+             simulation of the bench pass. Cause not traced.
+===========  ==========================================================
+
+Our own checks on the same database: clk insertion 371.2 ps (miss), skew
+71.2 ps, hclk 79.2 ps and 7.7 ps, 21.3% SLVT and 52.4% RVT, 151,008 cells,
+55.6% utilization (``scripts/block_figures.tcl``); scan shift passes (16
+chains, 27,342 flops, 54,684 bits) and the four-state reset passes 4 of 4
+cases (``scripts/netlist_sim/netlist_sim.sh``).
+
+Leakage recovery on this layout (``make -f flow/Makefile leakage``, eight
+rounds in 1 h 50 min beside the sign-off run): 64,765 cells moved (SLVT to
+LVT 5,364, SLVT to RVT 23,353, LVT to RVT 36,048), TT standard-cell leakage
+440.2 to 113.4 uW (-74.2%), 91.7% RVT; in our own timing setup at SS +17.4
+to +5.3 ps and hold at FF -2.1 to +0.2 ps. Its sign-off run
+(``signoff/pinnacle_ldpc_leakage.toml``) was started after it and had not
+ended when this record was written.
