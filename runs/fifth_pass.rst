@@ -261,7 +261,10 @@ Group        Result
 ===========  ==========================================================
 pass         lock, size, design, bench (16 of 16), structure, coverage,
              equiv (6 of 6), mutants, gatesim (24 of 24), placement,
-             crossings, power, LVS (7 of 7), parasitics, corners, grid
+             crossings, power, LVS (7 of 7), parasitics, corners, grid,
+             exceptions, constrained, clocks (16 of 16), sdc
+not reported routing, IR drop, macros, levels, goals, faults and record,
+             after 2 h 50 min (the run was still going at 12:10)
 open         slack: hold -2.105 ps at FF in both modes, the one scan link
              above (1 of 56,895 endpoints); setup met everywhere
 open         electrical: the 4 slew pins (325.3 ps) and 1 capacitance

@@ -20,14 +20,18 @@ x 190.08 um), the lanes as an ordered array and clk on a tree of our own. It
 comes from the flow at commit ec73f2a through routing and the ECO, and from
 commit 7897210 for the final stage, which widens the tree's non-default
 wires; its full sign-off run (`signoff run signoff/pinnacle_ldpc.toml
---record` on 7897210, about 2 hours beside the leakage recovery) ended
-SIGNOFF FAIL. What passes there: setup in both modes at SS, TT and FF; the
-clock checks (clock-pin slew 58.6 ps at TT against 60, port registers 27.5
-to 31.0 ps from the mean arrival against 50); LVS, routing (no open, short
-or rule violation), IR drop, grid, placement, power, parasitics, corners,
-sdc, constrained and exceptions; equivalence of the final netlist with the
-synthesized one, gate-level simulation (24 of 24), bench, coverage, mutants,
-structure and crossings. What is open, each with a pending row:
+--record` on 7897210, started at 09:20 beside the leakage recovery) fails:
+its drc and rtl checks failed, and its routing, IR drop, macros and record
+checks had not reported after 2 h 50 min, when these figures were written.
+What passes in it: setup in both modes at SS, TT and FF; the clock checks
+(clock-pin slew 58.6 ps at TT against 60, port registers 27.5 to 31.0 ps
+from the mean arrival against 50); LVS, grid, placement, power, parasitics,
+corners, sdc, constrained and exceptions; equivalence of the final netlist
+with the synthesized one, gate-level simulation (24 of 24), bench,
+coverage, mutants, structure and crossings. On the first GDS of the same
+layout (before the wires were widened) partial runs passed routing (no
+open, short or rule violation) and IR drop. What is open, each with a
+pending row:
 
 - hold: one scan link, lane 15 q_store[13] to lane 27 q_store[176] SI,
   -2.1 ps at FF (1 of 56,895 endpoints), with no cell left on it for the
@@ -75,11 +79,11 @@ figure is an estimate.
 | logic cells at synthesis | at most 1.5 x 155,000 | 152,540 | 125,929, pass |
 | cells, routed (fill, decap, taps, macros out) | - | - | 151,008 |
 | detailed route | clean | 0 after 8 passes, 3 h 35 min | 0 after 9 passes, 1,290,265 um, 1,782,626 vias, 4 h 1 min at 14 threads |
-| routing check (opens, shorts, rules) | pass | not reported | pass, 6 of 6 |
+| routing check (opens, shorts, rules) | pass | not reported | pass, 6 of 6 (partial run on the first GDS) |
 | placement, grid | pass | pass | pass |
 | DRC | pass | pass | FAIL: 3 markers at one point (54 before the tree wires were widened) |
 | LVS | pass | pass | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | pass | power pass, 4 of 4; IR drop not reported when written |
+| power on the workload, IR drop | drop <= 2% per rail | pass | power pass, 4 of 4; IR drop pass on the first GDS, not reported in the full run when written |
 | setup, worst over modes and corners | WNS >= 0 | +13.5 ps | met everywhere (+17.4 ps at SS in our own timing) |
 | hold | >= 0 at SS, TT, FF | -0.9 ps func FF; -13.4 ps shift FF (rst_n) | -2.1 ps at FF, one scan link (1 of 56,895) |
 | slew and capacitance | Liberty's and the SDC's limits | pass | 4 pins at 325.3 ps (320), 1 pin at 23.34 fF (23.04) |
