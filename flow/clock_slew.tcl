@@ -28,11 +28,18 @@ set block [ord::get_db_block]
 # copy of the buffer at its centre (a BUFx8 for fewer than eight loads),
 # wherever the wire adds more than half the limit to the driver's own slew
 # on a net that drives registers, clock gates or macros only (a leaf).
-# Any other net over the limit gets its driver one size up. Rounds go on
-# until no pin is over.
+# Any other net over the limit gets its driver one size up. A clock gate
+# already at its largest size (ICGx5) is split the same way: the second half
+# of its registers gets a copy of the gate on the same clock, enable and test
+# enable. The sixth layout's three rounds left 2,873 pins over 50 ps at SS
+# behind 118 drivers at their largest size, mostly record-unit and lane
+# gates; after routing, 5 registers behind one record-unit gate (ICGx5, 30
+# registers) read 61.0 ps at TT in sign-off, where this stage had read 65.4
+# ps at SS on estimated wires.
 set clock_slew_limit 50
 set buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set leaf_wire_layer M3
 
 # Every net of the clock network below a port's net
 proc clock_network {net} {
@@ -73,7 +80,8 @@ proc iterm_pin {iterm} {
 proc split_leaf {driver index} {
   global block
   set loads {}
-  set net [[$driver findITerm Y] getNet]
+  set output [driver_output $driver]
+  set net [$output getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] ok x y
@@ -107,22 +115,35 @@ proc split_leaf {driver index} {
   }
   set near [lrange $loads 0 [expr {$best_cut - 1}]]
   set far [lrange $loads $best_cut end]
-  set name "clkbuf_split_${index}"
   set master [$driver getMaster]
-  if {[llength $far] < 8} {
-    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  if {[string match ICG* [$master getName]]} {
+    # a copy of the gate, on the same clock, enable and test enable
+    set name "clkgate_split_${index}"
+  } else {
+    set name "clkbuf_split_${index}"
+    if {[llength $far] < 8} {
+      set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    }
   }
   set copy [odb::dbInst_create $block $master $name]
   set leaf [odb::dbNet_create $block clknet_split_${index}]
   $leaf setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $leaf
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+    set input [$iterm getNet]
+    if {$input ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+    }
+  }
+  [$copy findITerm [[$output getMTerm] getName]] connect $leaf
   foreach load $far {
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $leaf
   }
   foreach group [list $near $far] inst [list $driver $copy] {
+    # the designed tree's buffers are held where the tree stage put them
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
     set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     $inst setLocation $cx $cy
@@ -131,52 +152,99 @@ proc split_leaf {driver index} {
   return 1
 }
 
+# A cell's output pin (Y of a buffer, GCLK of a clock gate)
+proc driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock slew: [$inst getName] has no output"
+}
+
+# A net drives the clock pins of registers, gates or macros only (a leaf)
+# unless one of its loads is a buffer with a driven output (the builder's
+# dummy loads have none)
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+        && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A net's driver, the driver's slew, the worst load slew and the loads over
+# the limit, on the parasitics estimated last
+proc net_slews {net limit} {
+  set driver ""
+  set driver_slew 0.0
+  set net_worst 0.0
+  set over 0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [iterm_pin $iterm] slew_max]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set driver_slew $slew
+      continue
+    }
+    if {$slew > $limit} {
+      incr over
+    }
+    set net_worst [expr {max($net_worst, $slew)}]
+  }
+  return [list $driver $driver_slew $net_worst $over]
+}
+
 # One round: every clock pin over the limit, and its net split or its
-# driver sized up
+# driver sized up. Leaves are read with M3's resistance and capacitance,
+# since the router lays them on M2 and M3 (93% of the sixth layout's leaf
+# wire: 14.6 mm on M2, 16.6 mm on M3, 2.3 mm on M4), whose resistance per
+# micron is 1.9 to 2.4 times M5's; the sixth layout's clock_slew stages read
+# its leaves on M5 and left 5 pins at 61.0 ps at TT after routing. The nets
+# above the leaves stay on the flow's clock estimate.
 proc fix_clock_slew {limit} {
-  global block buffer_sizes gate_sizes
+  global block buffer_sizes gate_sizes leaf_wire_layer
   set db [ord::get_db]
+  set nets {}
+  foreach port {clk hclk} {
+    lappend nets {*}[clock_network [[$block findBTerm $port] getNet]]
+  }
+  set leaves [lmap net $nets {expr {[is_leaf $net] ? $net : [continue]}}]
+  set upper [lmap net $nets {expr {[is_leaf $net] ? [continue] : $net}}]
+  set readings {}
+  set_wire_rc -clock -layer $leaf_wire_layer
   estimate_parasitics -placement
+  foreach net $leaves {
+    lappend readings [list $net 1 {*}[net_slews $net $limit]]
+  }
+  set_parasitic_estimates
+  estimate_parasitics -placement
+  foreach net $upper {
+    lappend readings [list $net 0 {*}[net_slews $net $limit]]
+  }
   set worst 0.0
   set over_pins 0
   set to_split {}
   set to_size {}
-  foreach port {clk hclk} {
-    foreach net [clock_network [[$block findBTerm $port] getNet]] {
-      set driver ""
-      set driver_slew 0.0
-      set net_worst 0.0
-      set over 0
-      set leaf 1
-      foreach iterm [$net getITerms] {
-        # a buffer with a driven output (the builder's dummy loads have none)
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
-            && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
-          set leaf 0
-        }
-        set slew [get_property [iterm_pin $iterm] slew_max]
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-          set driver_slew $slew
-          continue
-        }
-        if {$slew > $limit} {
-          incr over
-        }
-        set net_worst [expr {max($net_worst, $slew)}]
-      }
-      set worst [expr {max($worst, $net_worst)}]
-      incr over_pins $over
-      if {!$over || $driver eq ""} continue
-      set master [[$driver getMaster] getName]
-      if {$leaf && $net_worst - $driver_slew > $limit / 2.0 && [string match BUF* $master]} {
-        lappend to_split $driver
-      } else {
-        lappend to_size $driver
-      }
+  foreach reading $readings {
+    lassign $reading net leaf driver driver_slew net_worst over
+    set worst [expr {max($worst, $net_worst)}]
+    incr over_pins $over
+    if {!$over || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {$leaf && $net_worst - $driver_slew > $limit / 2.0 && [string match BUF* $master]} {
+      lappend to_split $driver
+    } elseif {$leaf && [string match ICG* $master] && [next_size $master $gate_sizes] eq ""} {
+      # a gate at its largest size gets a copy for half its registers
+      lappend to_split $driver
+    } else {
+      lappend to_size $driver
     }
   }
-  puts [format "clock slew: worst %.1f ps at SS, %d clock pins over %d ps" $worst $over_pins $limit]
+  puts [format "clock slew: worst %.1f ps at SS, %d clock pins over %d ps (%d leaves on %s)" \
+    $worst $over_pins $limit [llength $leaves] $leaf_wire_layer]
   set splits 0
   foreach inst [lsort -unique $to_split] {
     incr splits [split_leaf $inst [clock_split_index]]
@@ -200,7 +268,7 @@ proc fix_clock_slew {limit} {
 proc clock_split_index {} {
   global block
   set index 1
-  while {[$block findInst clkbuf_split_$index] ne "NULL"} {
+  while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findInst clkgate_split_$index] ne "NULL"} {
     incr index
   }
   return $index

@@ -26,7 +26,13 @@ set pin_layers {M4 M5}
 
 # Routing and supply
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# The global router gives this range to clock nets that drive no register
+# clock pin (trunk, H-tree and the local trees' upper levels); the nets that
+# drive registers keep the signal range. With M4 to M7 the router laid the
+# sixth layout's trunk mostly on M4 and M5 (3.2 mm on each against 0.5 mm on
+# M6 and M7), where the trunk's rule does not apply and the wires are thin:
+# its root stage read 67.2 ps against 48.1 ps in the fifth layout.
+set clock_layers {M6 M7}
 set supply_pin_layer M9
 
 # Scan
