@@ -198,12 +198,14 @@ proc net_slews {net limit} {
 }
 
 # One round: every clock pin over the limit, and its net split or its
-# driver sized up. Leaves are read with M3's resistance and capacitance,
-# since the router lays them on M2 and M3 (93% of the sixth layout's leaf
-# wire: 14.6 mm on M2, 16.6 mm on M3, 2.3 mm on M4), whose resistance per
-# micron is 1.9 to 2.4 times M5's; the sixth layout's clock_slew stages read
-# its leaves on M5 and left 5 pins at 61.0 ps at TT after routing. The nets
-# above the leaves stay on the flow's clock estimate.
+# driver sized up. The estimate gives the clock wire setting only to the
+# nets above the leaves (those that drive no register clock pin, as the
+# global router's clock layer range); leaves get the signal setting, whose
+# resistance (0.032 ohm/um) lies under M2's and M3's (0.046 and 0.036). The
+# router lays the leaves on M2 and M3 (93% of the sixth layout's leaf wire:
+# 14.6 mm on M2, 16.6 mm on M3, 2.3 mm on M4), so leaves are read here with
+# the signal setting of M3, and the nets above them with the flow's clock
+# estimate.
 proc fix_clock_slew {limit} {
   global block buffer_sizes gate_sizes leaf_wire_layer
   set db [ord::get_db]
@@ -214,7 +216,7 @@ proc fix_clock_slew {limit} {
   set leaves [lmap net $nets {expr {[is_leaf $net] ? $net : [continue]}}]
   set upper [lmap net $nets {expr {[is_leaf $net] ? [continue] : $net}}]
   set readings {}
-  set_wire_rc -clock -layer $leaf_wire_layer
+  set_wire_rc -signal -layer $leaf_wire_layer
   estimate_parasitics -placement
   foreach net $leaves {
     lappend readings [list $net 1 {*}[net_slews $net $limit]]

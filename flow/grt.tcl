@@ -14,6 +14,24 @@ foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer 0.05
 }
 
+# The global router works without the trunk's non-default rule: with the
+# rule and the M6 to M7 clock range, its two-dimensional usage wrapped below
+# zero beside the demapper's clock gate and it stopped (GRT-0228, usage
+# 65,440 against a limit of 3,300), with or without pin access, and with an
+# M5 to M7 range too; without the rule it routed. The trunk takes one track
+# in the guides, which M6 and M7 have to spare (the clock nets above the
+# leaves are about 12 mm there), and the detailed route gets the rule back
+# (flow/route.tcl).
+set block [ord::get_db_block]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_nets
+  }
+}
+puts "global route: non-default rule taken off $trunk_nets trunk nets"
+
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

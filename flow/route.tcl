@@ -16,6 +16,24 @@ $grid resetGrid
 $grid addGridPatternX 0 [expr {[$die xMax] / $step + 1}] $step
 $grid addGridPatternY 0 [expr {[$die yMax] / $step + 1}] $step
 
+# The trunk's non-default rule, which the global route left off
+# (flow/grt.tcl), back on the tree stage's trunk and H-tree nets
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  error "the tree's non-default rule clock_trunk is missing"
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[string match clk_tree_* [$net getName]]} {
+    $net setNonDefaultRule $rule
+    incr trunk_nets
+  }
+}
+if {$trunk_nets == 0} {
+  error "no trunk net (clk_tree_*) found for the non-default rule"
+}
+puts "route: non-default rule clock_trunk on $trunk_nets trunk nets"
+
 # A band of M3 along each memory's edges, outside its outline, while the
 # router works. The sixth layout's route ended on one violation it could not
 # clear in 54 passes: an M2 wire 18 nm below the lower posterior memory's
