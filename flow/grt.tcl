@@ -21,16 +21,19 @@ foreach layer {M4 M6} {
 # M5 to M7 range too; without the rule it routed. The trunk takes one track
 # in the guides, which M6 and M7 have to spare (the clock nets above the
 # leaves are about 12 mm there), and the detailed route gets the rule back
-# (flow/route.tcl).
+# (flow/route.tcl). Each net keeps its rule's name in a property: the tree
+# stage's trunk rule and the tree builder's own rule on its upper nets.
 set block [ord::get_db_block]
-set trunk_nets 0
+set ruled_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    odb::dbStringProperty_create $net routing_rule [$rule getName]
     $net setNonDefaultRule NULL
-    incr trunk_nets
+    incr ruled_nets
   }
 }
-puts "global route: non-default rule taken off $trunk_nets trunk nets"
+puts "global route: non-default rules taken off $ruled_nets clock nets"
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

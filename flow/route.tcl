@@ -16,23 +16,24 @@ $grid resetGrid
 $grid addGridPatternX 0 [expr {[$die xMax] / $step + 1}] $step
 $grid addGridPatternY 0 [expr {[$die yMax] / $step + 1}] $step
 
-# The trunk's non-default rule, which the global route left off
-# (flow/grt.tcl), back on the tree stage's trunk and H-tree nets
-set rule [$block findNonDefaultRule clock_trunk]
-if {$rule eq "NULL"} {
-  error "the tree's non-default rule clock_trunk is missing"
-}
-set trunk_nets 0
+# The non-default rules that the global route left off (flow/grt.tcl),
+# back on their nets from the name each net kept
+set ruled_nets 0
 foreach net [$block getNets] {
-  if {[string match clk_tree_* [$net getName]]} {
-    $net setNonDefaultRule $rule
-    incr trunk_nets
+  set property [odb::dbStringProperty_find $net routing_rule]
+  if {$property eq "NULL"} continue
+  set rule [$block findNonDefaultRule [$property getValue]]
+  if {$rule eq "NULL"} {
+    error "non-default rule [$property getValue] of [$net getName] is missing"
   }
+  $net setNonDefaultRule $rule
+  odb::dbProperty_destroy $property
+  incr ruled_nets
 }
-if {$trunk_nets == 0} {
-  error "no trunk net (clk_tree_*) found for the non-default rule"
+if {[$block findNonDefaultRule clock_trunk] eq "NULL" || $ruled_nets == 0} {
+  error "no net got its non-default rule back"
 }
-puts "route: non-default rule clock_trunk on $trunk_nets trunk nets"
+puts "route: non-default rules back on $ruled_nets clock nets"
 
 # A band of M3 along each memory's edges, outside its outline, while the
 # router works. The sixth layout's route ended on one violation it could not
