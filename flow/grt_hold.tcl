@@ -49,15 +49,30 @@ if {$out eq "10_grt"} {
   # the 1,602 buffers of the 45% slew margin the sixth keeps 45 gcells over
   # by 1 or 2 tracks (74 in all, the same after 30 and 100 passes), at the
   # shifters' edges. Up to 100 tracks over are accepted; more stop the stage.
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/congestion_final.rpt
-  set overflow 0
-  set report [open $report_dir/congestion_final.rpt]
-  foreach line [split [read $report] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} {
-      incr overflow $count
-    }
+  # The router writes the report only when some gcell is over (the seventh
+  # layout's route, with none, left no file), so its own table, read from
+  # the verbose output, must then read no overflow.
+  set report_file $report_dir/congestion_final.rpt
+  file delete -force $report_file
+  set table [capture {global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $report_file}]
+  puts $table
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $table -> max_h max_v table_overflow]} {
+    error "the global router's congestion table was not found in its output"
   }
-  close $report
+  set overflow 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+      }
+    }
+    close $report
+  } elseif {$table_overflow != 0} {
+    error "the global router's table reads an overflow of $table_overflow, and it wrote no congestion report"
+  } else {
+    puts "global route: no congestion report written, and the router's table reads no overflow"
+  }
   puts "global route overflow: $overflow"
   if {$overflow > 100} {
     error "global route left an overflow of $overflow"
