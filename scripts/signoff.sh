@@ -45,8 +45,15 @@ await_background() {
     background_jobs=()
 }
 background_jobs=()
+# An OpenROAD script, after any NAME=VALUE settings for its environment
+# (env cannot run a shell function, so the settings come first here)
 openroad_script() {
-    openroad -threads 4 -no_splash -exit "$@"
+    local settings=()
+    while [[ $# -gt 0 && $1 == *=* ]]; do
+        settings+=("$1")
+        shift
+    done
+    env "${settings[@]}" openroad -threads 4 -no_splash -exit "$@"
 }
 # A bad input must fail, and with the expected message
 refuses() {
@@ -69,18 +76,18 @@ step scan_shift scripts/netlist_sim/netlist_sim.sh scan
 step reset_x scripts/netlist_sim/netlist_sim.sh reset
 step netlist_sim_bad_inputs scripts/netlist_sim/netlist_sim.sh cases
 step block_figures openroad_script scripts/block_figures.tcl
-step leakage env REPORT=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
+step leakage openroad_script REPORT=build/figures/leakage_closed.txt scripts/leakage.tcl
 # SIGNOFF_ARGS passes options such as --record to the runs. The two
 # layouts' runs go side by side (about three hours each alone).
 background signoff_run signoff run signoff/pinnacle_ldpc.toml ${SIGNOFF_ARGS:-}
 
 # Recovered layout
-step block_figures_leakage env FINAL_DB=build/flow/13_leakage.odb SPEF=build/flow/13_leakage.spef \
-    REPORT=build/figures/block_figures_leakage.txt openroad_script scripts/block_figures.tcl
-step leakage_recovered env DB=build/flow/13_leakage.odb REPORT=build/figures/leakage_recovered.txt \
-    BASELINE=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
-step leakage_bad_input refuses "leakage: FAIL" env REPORT=build/figures/leakage_closed_again.txt \
-    BASELINE=build/figures/leakage_closed.txt openroad_script scripts/leakage.tcl
+step block_figures_leakage openroad_script FINAL_DB=build/flow/13_leakage.odb SPEF=build/flow/13_leakage.spef \
+    REPORT=build/figures/block_figures_leakage.txt scripts/block_figures.tcl
+step leakage_recovered openroad_script DB=build/flow/13_leakage.odb REPORT=build/figures/leakage_recovered.txt \
+    BASELINE=build/figures/leakage_closed.txt scripts/leakage.tcl
+step leakage_bad_input refuses "leakage: FAIL" openroad_script REPORT=build/figures/leakage_closed_again.txt \
+    BASELINE=build/figures/leakage_closed.txt scripts/leakage.tcl
 step footprint_bad_input make -f flow/Makefile footprint-case
 background signoff_run_leakage signoff run signoff/pinnacle_ldpc_leakage.toml ${SIGNOFF_ARGS:-}
 await_background
