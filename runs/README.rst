@@ -68,4 +68,8 @@ sixth_pass           65af84b   final glob. rte  -         -         +5.4 FF    7
 sixth_pass           65af84b   detailed, 1st    -         -         -          -         75,547  -
 sixth_pass           65af84b   detailed, 64th   -         -         -          -         1       -
 sixth_pass           65af84b   ECO, own timing  +21.2     0         +1.7       -         1       -
+sixth_signoff        3a77432   final, sign-off  +19.5     0         +1.7       -         1       -
+seventh_pass         2a829da   repair on tree   +14.6     0         +4.2       -         -       -
+seventh_pass         2a829da   global route     -2.5      -0.00     +4.3       0         -       -
+seventh_pass         d842868   final glob. rte  -         -         +6.2 FF    0         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

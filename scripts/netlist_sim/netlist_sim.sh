@@ -260,10 +260,20 @@ if [ "$mode" = cases ] || [ "$mode" = all ]; then
             echo "sdfh_select_swapped: failed for another reason, logs in $build/case_cell"
         fi
 
+        # Chain 3 skips 500 flops, so it shifts by its traced length less
+        # 500, with its own polarity (500 inverting flops keep the parity)
         result=$(scan_run "$build/case_scan" "$root/tests/cases/scan_si_swapped.tcl")
-        if [ $? -eq 0 ]; then
+        status=$?
+        chain_line=$(grep -m 1 '^scan_shift: chain 3 on ' "$build/case_scan/run.log")
+        expected_shift=""
+        if [[ $chain_line =~ length\ ([0-9]+),\ polarity\ ([01]), ]]; then
+            expected_shift="shifts by $((BASH_REMATCH[1] - 500)) with polarity ${BASH_REMATCH[2]}, FAIL"
+        fi
+        if [ $status -eq 0 ]; then
             echo "scan_si_swapped: not rejected: $result"
-        elif [[ $result =~ ^scan_shift:\ FAIL\ chain\ 3\ at\ cycle\ [0-9]+$ ]] && grep -q '^scan_shift: chain 3 .*shifts by 1300 with polarity 0, FAIL' "$build/case_scan/run.log"; then
+        elif [ -z "$expected_shift" ]; then
+            echo "scan_si_swapped: chain 3's length and polarity not found in $build/case_scan/run.log"
+        elif [[ $result =~ ^scan_shift:\ FAIL\ chain\ 3\ at\ cycle\ [0-9]+$ ]] && grep -q "^scan_shift: chain 3 .*$expected_shift" "$build/case_scan/run.log"; then
             echo "scan_si_swapped: rejected as expected: $result"
             grep '^scan_shift: chain 3 ' "$build/case_scan/run.log" | tail -n 1
             rejected=$((rejected + 1))

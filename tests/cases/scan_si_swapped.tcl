@@ -1,6 +1,6 @@
 # Bad input for the scan shift simulation: the SI pins of the 100th and
 # 600th flops of chain 3 trade nets. Chain 3 then skips 500 flops, which form
-# a loop of their own, and shifts by 1,300 instead of 1,800.
+# a loop of their own, and shifts by its length less 500.
 # Sourced by the netlist export after it has traced the chains.
 set chain 3
 set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -14,65 +14,42 @@ demapper red, output stage brown, macros grey (LLR and symbol memories on the
 west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
-The block is not signed off. The fifth layout (runs/fifth_pass.rst) is the
-RTL with the entry clock gates (125,929 logic cells at synthesis, die 283.34
-x 190.08 um), the lanes as an ordered array and clk on a tree of our own. It
-comes from the flow at commit ec73f2a through routing and the ECO, and from
-commit d05f54a for the final stage, which widens the tree's non-default
-wires and squares the router patches at their ends. Its full sign-off run
-(`signoff run signoff/pinnacle_ldpc.toml --record` on d05f54a,
-runs/fifth_closing.rst) ends SIGNOFF FAIL. Every check passes except four,
-each then with a pending row; the sixth layout below passes the hold,
-slew and capacitance checks and the RTL proof, so those rows are removed
-and the pending list now follows the sixth layout:
+The block is not signed off. The latest full sign-off run is of the sixth
+layout: `make signoff` from a clean checkout of commit 3a77432
+(runs/sixth_signoff.rst), on the flow of 65af84b through routing, the ECO
+and the final stage (runs/sixth_pass.rst). The closed layout's `signoff
+run` ends SIGNOFF OPEN: 25 checks pass, among them setup and hold in both
+modes at every corner (setup +19.5 ps, hold +1.7 ps at FF), slew and
+capacitance, the RTL proof, equivalence, gate-level simulation, DRC, LVS,
+power (90.74 mW at TT) and IR drop (VDD 1.32%), and two are open on their
+pending rows:
 
-- routing: 237 spacing violations of the LEF's table (210 on M6, 27 on M7)
-  where the final stage widened the tree's wires from 0.064 to 0.096 um.
-  The table asks 0.072 um beside any wire over 0.033 um wide, the route
-  kept that from the 0.064 um wires, and the widening leaves 0.056 um where
-  the route was tight. Without the widening the deck found 54 width markers
-  (M6.W.3, M7.W.3) instead, so the tree must be routed at its final width;
-- hold: one scan link, lane 15 q_store[13] to lane 27 q_store[176] SI,
-  -2.1 ps at FF (1 of 56,895 endpoints), with no cell left on it for the
-  hold ECO by Vt swap;
-- electrical: 4 back-shifter pins at 325.3 ps against 320 ps at SS, and one
-  forward-shifter pin at 23.23 to 23.34 fF against 23.04 fF; both need new
-  cells, and the ECO stage that adds them does not route on this layout
-  (runs/fifth_closing.rst);
-- the RTL proof: it passes 6 of 6 on this synthesis up to global placement
-  and reads 1,550 demapper registers and 8 SRAM inputs as differing from the
-  repaired placement on, because synthesis names the demapper's flops after
-  packed memory words and the proof pairs flops by name. Equivalence of the
-  final netlist with the synthesized one and gate-level simulation pass. A
-  synthesis that keeps the RTL's word names passes on its own placement;
-  it comes with the next layout.
+- clocks: clock-pin slew at TT 61.0 ps against 60 ps on 5 of 27,354 pins,
+  behind a record-unit clock gate (ICGx5) that drives its 30 registers
+  directly;
+- routing: one M3 spacing violation that the detailed router left beside
+  the lower posterior memory (u_post_mem/macro_rdata_lo[21]).
 
-The flow on main now builds the sixth layout (runs/sixth_pass.rst): the
-same RTL and floorplan, synthesis that keeps the demapper's RTL word names,
-the tree's trunk routed at its final 0.096 um width with the LEF's 0.072 um
-spacing, and repair at global routing with 45% slew and 25% capacitance
-margin. Its detailed route (flow of 65af84b) ended after 64 passes with one
-spacing violation left, an M3 via 13 nm below the lower posterior memory's
-edge; after the Vt-swap ECO, setup reads +21.2 ps at SS and hold +1.7 ps
-at FF in our own extracted timing (the fifth layout kept -2.1 ps there).
-On its GDS, sign-off's slack (setup and hold in both modes at every
-corner), electrical, DRC, LVS, IR drop, power, grid, placement, macros,
-parasitics and corners checks pass (`--only timing` and `--only
-layout,decks` runs: setup +19.5 ps, hold +1.7 ps), routing is open on the
-router's one violation, clock-pin slew at TT misses on 5 pins (61.0 ps
-against 60 ps; the fifth read 58.6 ps), and the RTL proof passes on its
-final netlist (`--only rtl`), all on the output of 65af84b's flow. Its scan
-shift and four-state reset simulations pass. Its routed clk tree is
-worse than the fifth's: insertion 404.8 ps and skew 88.9 ps against 350
-and 80 ps, since the router laid the trunk mostly on M4 and M5 with more
-layer changes (runs/sixth_pass.rst). It has no full sign-off run yet, so
-the table below is still the fifth layout's.
+Our own checks on it: scan shift (16 chains, 27,342 flops) and four-state
+reset (4 of 4 cases) pass; clk insertion 404.8 ps against 350 ps and skew
+88.9 ps against 80 ps miss (pending rows; the fifth layout read 371.2 and
+71.2 ps). The recovered layout's sign-off run was ended by the kernel for
+memory twice, after every check but routing, levels, goals and faults had
+reported; all passed except clocks (60.2 ps on 3 pins, pending row).
+Standard-cell TT leakage falls from 434.1 to 114.6 uW in the recovery
+(`scripts/leakage.tcl`). The run also found two faults of our own in
+`make signoff`, both fixed since (runs/sixth_signoff.rst).
 
-Our own checks on the fifth layout pass except the clk insertion, 371.2 ps
-against 350 ps (skew 71.2 ps, met): scan shift (16 chains, 27,342 flops),
-four-state reset (4 of 4 cases), Vt mix and utilization. The leakage
-recovery on it gives TT leakage 440.7 to 113.3 uW (`scripts/leakage.tcl`),
-and `make views` builds every hand-off view from the recovered layout.
+Main's flow now builds the seventh layout (runs/seventh_pass.rst), whose
+changes answer the sixth's misses: the clock nets above the leaves are
+globally routed on M6 and M7 only (the sixth's trunk guides lay wholly on
+M4 and M5), clock gates at their largest size are split like leaf buffers
+(no register clock pin over 55 ps at SS on the placement estimate, against
+65.4 ps on the sixth), and a band of M3 keeps the detailed route off the
+memories' edges. It has reached the last global route with no overflow
+and no congested gcell (the sixth kept 74 tracks over), setup -2.5 ps
+after repair on the global routes; its detailed route was running when
+this was written, so it has no routed figures yet.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
@@ -84,53 +61,51 @@ and `make views` builds every hand-off view from the recovered layout.
 
 ## Targets and results
 
-The closed column is the full sign-off run on commit d05f54a (`signoff run
-signoff/pinnacle_ldpc.toml --record`; flow of ec73f2a through the ECO, final
-stage of d05f54a) and our own checks on the same database. The recovered
-column is the leakage recovery on it (`make -f flow/Makefile leakage`), its
-sign-off run (`signoff run signoff/pinnacle_ldpc_leakage.toml --record` on
-d05f54a) and our own checks on its database. Timing is at SS 0.63 V 100 C
-(setup) and SS, TT and FF (hold), with 5% OCV, 30 ps setup and 8 ps hold
-uncertainty. The SRAM timing views are typical only, so every SRAM figure
-is an estimate.
+The closed column is the sixth layout in `make signoff` from a clean
+checkout of commit 3a77432 (runs/sixth_signoff.rst): its `signoff run
+signoff/pinnacle_ldpc.toml --record` and our own checks on the same
+database (flow of 65af84b). The recovered column is the leakage recovery
+on it, its sign-off run from the same checkout, which the kernel ended for
+memory before routing, levels, goals and faults, and our own checks on its
+database. Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
+with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The SRAM timing views
+are typical only, so every SRAM figure is an estimate.
 
-| Item | Target | Closed (fifth layout) | Recovered |
+| Item | Target | Closed (sixth layout) | Recovered |
 |---|---|---|---|
-| throughput, workload run | >= 300 Mb/s | 300.000 Mb/s, bench 16 of 16 | bench 16 of 16 |
+| throughput, workload run | >= 300 Mb/s | 300 Mb/s, bench 16 of 16 | bench 16 of 16 |
 | bench, coverage, mutants | pass | pass (mutants 2 of 2, one survivor listed) | pass |
 | equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
-| RTL proof of the final netlist | proved | OPEN, 4 of 6 (pending row) | FAIL, 4 of 6 (same cause) |
+| RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
 | gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
 | structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
-| logic cells at synthesis | at most 1.5 x 155,000 | 125,929, pass | same netlist |
-| cells, routed (fill, decap, taps, macros out) | - | 151,008 | 151,008 |
-| detailed route | clean | 0 after 9 passes, 1,290,265 um, 4 h 1 min at 14 threads | no wire moved |
-| routing check (opens, shorts, rules) | pass | FAIL, 5 of 7: no open or short, 237 spacing violations on the widened tree wires | same wires (not reported at landing) |
-| placement, grid, macros | pass | pass | pass |
+| logic cells | at most 1.5 x 155,000 | 125,851 (136,099 at synthesis), pass | pass |
+| cells, routed (fill, decap, taps, macros out) | - | 151,894 | 151,894 |
+| detailed route | clean | 1 violation after 64 passes, 1,290,654 um, 3 h 29 min at 14 threads | no wire moved |
+| routing check (opens, shorts, rules) | pass | OPEN, 5 of 6: no open or short, one M3 spacing violation (pending row) | not reported |
+| placement, grid, macros | pass | pass | pass; frozen 5 of 5 |
 | DRC | pass | pass, 3 of 3 | pass, 3 of 3 |
 | LVS | pass | pass, 7 of 7 | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | 91.2 mW at TT; VDD 1.40% (9.8 mV), VSS 0.69% (4.9 mV) | power pass, 4 of 4; IR drop pass, VDD 1.38% (9.7 mV), VSS 0.69% (4.8 mV) |
-| setup, worst over modes and corners | WNS >= 0 | met everywhere, +17.5 ps | met everywhere (slack 36 of 36; +5.3 ps at SS in our own timing) |
-| hold | >= 0 at SS, TT, FF | -2.1 ps at FF, one scan link (1 of 56,895) | met everywhere (+0.2 ps at FF in our own timing) |
-| slew and capacitance | Liberty's and the SDC's limits | 4 pins at 325.3 ps (320), 1 pin at 23.34 fF (23.04) | 4 pins at 324.5 ps, 1 pin at 23.34 fF |
-| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass, 16 of 16 (58.6 ps; 27.7 to 31.1 ps) | pass, 16 of 16 |
-| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 371.2 ps, miss | 371.2 ps, miss |
-| clock skew at SS, clk, all sinks | <= 80 ps | 71.2 ps | 71.2 ps |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 79.2 ps, 7.7 ps | 79.0 ps, 7.6 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.3% SLVT, 52.4% RVT | 2.3% SLVT, 91.7% RVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 440.7 uW | 113.3 uW (-74.3%, 64,765 cells moved) |
-| outline | die at most 59,407 um2 | 283.34 x 190.08 um (53,857 um2) | same |
-| utilization, routed | - | 55.6% | 55.6% |
-| scan | 16 chains | pass, 16 chains, 27,342 flops, 54,684 bits | same chains |
+| power on the workload, IR drop | drop <= 2% per rail | 90.74 mW at TT; VDD 1.32% (9.23 mV), VSS 0.67% (4.72 mV) | pass; VDD 1.29% (9.00 mV), VSS 0.67% |
+| setup, worst over modes and corners | WNS >= 0 | met everywhere, +19.5 ps | met everywhere (slack 36 of 36; +5.4 ps at SS in our own timing) |
+| hold | >= 0 at SS, TT, FF | met everywhere, +1.7 ps at FF | met everywhere |
+| slew and capacitance | Liberty's and the SDC's limits | pass: 276.8 ps (320), 20.69 fF (23.04) | pass, 13 of 13 |
+| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | OPEN: 61.0 ps on 5 of 27,354 pins; port registers within 36.0 ps | FAIL: 60.2 ps on 3 pins (row added after the run) |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 404.8 ps, miss | 404.7 ps, miss |
+| clock skew at SS, clk, all sinks | <= 80 ps | 88.9 ps, miss | 88.9 ps, miss |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.5 ps, 6.9 ps | 80.3 ps, 6.8 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.1% SLVT, 52.7% RVT | 2.5% SLVT, 91.5% RVT |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 434.1 uW | 114.6 uW (-73.6%, 64,357 cells moved) |
+| outline | die at most 59,407 um2 | 281.77 x 190.08 um (53,559 um2), pass | same |
+| utilization, routed | - | 56.0% | 56.0% |
+| scan | 16 chains | pass, 16 chains, 27,342 flops | same chains |
 | four-state reset | no control output unknown after reset | pass, 4 of 4 | same netlist |
-| hand-off views (`make views`) | GDS, LEF, netlist, SPEF, Liberty, SDC | - | built and read back |
+| hand-off views (`make views`) | GDS, LEF, netlist, SPEF, Liberty, SDC | - | built in the run and read back |
 
-The leakage recovery moves 64,765 cells (SLVT to LVT 5,364, SLVT to RVT
-23,353, LVT to RVT 36,048) in eight rounds (1 h 29 min). In our own timing
-it gives up setup at SS from +17.4 to +5.3 ps and moves hold at FF from
--2.1 to +0.2 ps. By unit,
-the lanes' leakage falls from 83.6 to 3.2 uW and the shifters' from 76.2 to
-10.7 uW; the clock gates keep their flavour (14.4 uW).
+The leakage recovery moves 64,357 cells and gives up setup at SS from +21.2
+to +5.4 ps in our own timing, with hold at FF at +1.7 ps
+(runs/sixth_pass.rst). The clock gates, the clock tree and the memories'
+leaf buffers keep their flavour.
 
 ## Required tools
 
@@ -219,9 +194,12 @@ keep their flavour. The flavours share their footprint, so no wire moves.
 `build/views/` (see the integration notes).
 
 On this machine the detailed route of the sixth layout took 3 hours 29
-minutes at 14 threads (`ROUTE_THREADS`), with a peak of 32.7 GB, and the
-full sign-off run of the fifth layout 3 hours 15 minutes beside other runs.
-`make signoff` runs the two layouts' sign-off runs side by side. After
+minutes at 14 threads (`ROUTE_THREADS`), with a peak of 32.7 GB. `make
+signoff` runs the two layouts' sign-off runs side by side; on the sixth
+layout it took 3 hours 39 minutes, and each run's driver held 15 to 20 GB
+with its tools beside it, so the two together need the machine's 47 GB
+nearly to themselves: with 6 to 10 GB of other work beside them the kernel
+ended the recovered layout's run twice (runs/sixth_signoff.rst). After
 the route, `flow/eco.sh` swaps the logic of failing setup paths to SLVT on
 the extracted wires, then swaps the cells of hold paths under 3 ps at FF
 (15 ps from input ports) one flavour slower wherever setup at SS keeps 10
@@ -239,6 +217,9 @@ stays at 0, since it only selects the core reset's bypass (runs/fourth_pass.rst)
 
 ## What is closed and what is open
 
+Figures below come from `make signoff` on a clean checkout of 3a77432
+(runs/sixth_signoff.rst) unless another run is named.
+
 Closed:
 
 - specification, interface, design review table with three review rounds
@@ -247,83 +228,51 @@ Closed:
 - full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
   and mutants pass and run in CI; both earlier mutant survivors now fail a
   check of ours (runs/survivors_and_resets.rst)
-- three passes to GDS on the RTL of 64eb97d: floorplan, power grid, scan
-  chains, placement, clock tree, repair at SS and FF, global routing without
-  overflow, detailed routing to zero violations, fill and GDS
-- on the fifth layout (full sign-off run on d05f54a): setup in both modes
-  at every corner, the clock checks (clock-pin slew 58.6 ps at TT, port
-  registers within 31.1 ps of the mean arrival), DRC, LVS, placement,
-  grid, macros, power, IR drop, parasitics, corners, sdc,
-  constrained, exceptions, equivalence, gate-level simulation, bench,
-  coverage, mutants, structure and crossings; every chain shifts through
-  and no control output is unknown after reset in four reset cases
-- the deck's DRC: the tree's non-default wires widened to 0.096 um in the
-  final stage (an even multiple of the minimum width is forbidden), and the
-  one router patch that stood past a widened wire's end squared off; the
-  widening breaks the LEF's spacing table instead (open, below)
-- leakage recovery on the fifth layout (TT 440.7 to 113.3 uW, 91.7% RVT)
-  and the hand-off views built from it and read back, with the integration
-  notes' clock, scan and model figures from them
-- cell count: sign-off's size check passes (152,540 logic cells on the
-  laid-out RTL, 125,929 with the entry gates)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
-  and reset simulations on their placed netlist (runs/entry_gates.rst)
-- the four-state reset simulation covers both resets in either order and
-  each alone
-- clk skew: 70.5 ps at SS over all sinks on the routed fifth layout against
-  80 ps (scripts/block_figures.tcl); its scan shift and four-state reset
-  simulations pass (16 chains, 27,342 flops; 4 of 4 cases)
-- the RTL proof on the sixth layout's final netlist, with synthesis that
-  keeps the demapper's RTL word names (`--only rtl`, 6 of 6 proof items);
-  not yet run on its recovered layout
+  and reset simulations on their netlist (runs/entry_gates.rst)
+- on the sixth layout, in sign-off: setup and hold in both modes at every
+  corner, slew and capacitance, the RTL proof (synthesis that keeps the
+  demapper's RTL word names), equivalence, gate-level simulation, DRC,
+  LVS, placement, grid, macros, power, IR drop, parasitics, corners, sdc,
+  constrained, exceptions, bench, coverage, mutants, structure, crossings
+  and the goals (300 Mb/s, die 53,559 um2); port registers within 36.0 ps
+  of the mean clk arrival
+- on the sixth layout, in our own checks: scan shift of every chain, the
+  four-state reset in four cases (both resets in either order and each
+  alone), hclk insertion and skew, Vt mix, utilization
+- leakage recovery on the sixth layout (TT 434.1 to 114.6 uW, 91.5% RVT),
+  whose sign-off run passed every check that reported except clocks; the
+  hand-off views built from it in `make signoff` and read back
+- cell count: sign-off's size check passes (125,851 logic cells)
 
 Open:
 
-- the fifth layout's sign-off run on d05f54a (SIGNOFF FAIL): routing, 237
-  spacing violations on the widened tree wires (see above); hold -2.1 ps
-  at FF on one scan link (lane 15 q_store[13] to lane 27 q_store[176] SI)
-  with no cell left for the Vt-swap ECO; 4 back-shifter slew pins (325.3 ps
-  against 320) and one forward-shifter capacitance pin (23.34 fF against
-  23.04 at FF), which need new cells; the RTL proof (1,550 demapper
-  registers and 8 SRAM inputs, from the repaired placement on). Each has a
-  pending row with its figures.
-- the recovered layout's sign-off run on d05f54a (`--record`), which had
-  not ended at landing: hold and setup pass there (slack 36 of 36), and it
-  fails the RTL proof and electrical as the closed layout does; IR drop
-  (VDD 1.38%), clocks, sdc, constrained and exceptions pass, and its
-  routing check had not reported. Pending rows for it
-  follow the closed layout's.
+- clock insertion: 404.8 ps on clk against 350 ps on the sixth layout
+  (371.2 ps on the fifth, 409.6 ps on the third with the builder's tree),
+  and skew 88.9 ps against 80 ps (71.2 ps on the fifth). The router laid
+  the sixth's trunk and H-tree on M4 and M5, where the trunk's non-default
+  rule does not reach: its trunk guides had no box on M6 or M7
+  (runs/seventh_pass.rst). The seventh layout holds them to M6 and M7 and
+  is not yet routed. Pending rows clock_insertion and clock_skew.
+- clock-pin slew at TT: 61.0 ps against 60 ps on 5 pins (recovered: 60.2
+  ps on 3), behind a record-unit gate already at its largest size. The
+  seventh layout's tree stage splits such gates (pending rows).
+- routing: the sixth layout's one spacing violation beside the lower
+  posterior memory; rerouting that net alone from a fresh session stopped
+  on an untouched scan-enable pin (DRT-1231, runs/sixth_pass.rst). The
+  seventh layout's route keeps M3 off the memories' edges (pending rows).
+- the recovered layout's routing, levels, goals and faults checks, and its
+  sign-off figures in runs/signoff.csv: its run was ended by the kernel for
+  memory, twice, with other work beside it.
+- the seventh layout: detailed route, ECO, final stage and sign-off.
+- no release is named: the block is not signed off.
 - the ECO stage with new cells (branch eco-route) is not in the flow: its
   route of the touched nets from a fresh session stops on pins of untouched
-  nets (DRT-1231) after the first detailed pass finds 94 violations, and
-  the router's option to keep the stored pin access crashes, since the
-  database holds none (runs/fifth_closing.rst). Rerouting one net of the
-  sixth layout, with no new cell, stopped the same way at 20% of the first
-  pass with no violation found (runs/sixth_pass.rst).
-- clk skew on the sixth layout: 88.9 ps against 80 ps (71.2 ps on the
-  fifth), with insertion 404.8 ps; the router laid the trunk and H-tree
-  mostly on M4 and M5, where the non-default rule does not reach, and the
-  sixth's wider spacing on M6 and M7 gave the root net more layer changes
-  (root stage 67.2 ps against 48.1 ps). Holding the trunk to M6 and M7 is
-  the next attempt (pending row clock_skew).
-- the sixth layout (flow of main): routed, with one spacing violation of
-  the detailed router left between an M3 via and the lower posterior
-  memory's obstruction (u_post_mem/macro_rdata_lo[21]); rerouting that net
-  alone from a fresh session stopped on an untouched scan-enable pin
-  (DRT-1231), as the ECO with new cells did. Its clock-pin slew at TT
-  reads 61.0 ps against 60 ps on 5 of 27,354 pins (the worst behind a
-  record-unit entry gate, an ICGx5 that drives its 30 registers over 12.4
-  x 9.2 um; pending row). Its slack, electrical, DRC, LVS and IR checks pass
-  in group runs. Its leakage recovery and views were built after the
-  groups (TT leakage 433.6 to 114.7 uW in the recovery's report, 91.5%
-  RVT, setup +5.4 ps at SS; runs/sixth_pass.rst); the full sign-off runs
-  of both layouts have not been made.
-- clock insertion: the routed fifth layout reads 371.2 ps on clk against
-  350 ps (scripts/block_figures.tcl on its final database); the third
-  layout's builder tree read 409.6 ps. The limiting cause is the trunk and
-  H-tree (tap outputs at 224 to 238 ps at the tree stage,
-  runs/clock_tree_gated.rst); widening the tree's M6 and M7 wires from 0.064
-  to 0.096 um left insertion at 371.2 ps.
+  nets (DRT-1231) after the first detailed pass (runs/fifth_closing.rst).
+- the bad-input check of the scan shift simulation was refused for the
+  wrong reason in that run (it expected an earlier layout's chain length);
+  it now reads the chain's traced length, and was run again on the sixth
+  layout's netlist after the change (runs/sixth_signoff.rst).
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
