@@ -263,13 +263,13 @@ if [ "$mode" = cases ] || [ "$mode" = all ]; then
         # Chain 3 skips 500 flops, so it shifts by its traced length less
         # 500, with its own polarity (500 inverting flops keep the parity)
         result=$(scan_run "$build/case_scan" "$root/tests/cases/scan_si_swapped.tcl")
-        status=$?
+        case_status=$?
         chain_line=$(grep -m 1 '^scan_shift: chain 3 on ' "$build/case_scan/run.log")
         expected_shift=""
         if [[ $chain_line =~ length\ ([0-9]+),\ polarity\ ([01]), ]]; then
             expected_shift="shifts by $((BASH_REMATCH[1] - 500)) with polarity ${BASH_REMATCH[2]}, FAIL"
         fi
-        if [ $status -eq 0 ]; then
+        if [ $case_status -eq 0 ]; then
             echo "scan_si_swapped: not rejected: $result"
         elif [ -z "$expected_shift" ]; then
             echo "scan_si_swapped: chain 3's length and polarity not found in $build/case_scan/run.log"
