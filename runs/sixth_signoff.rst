@@ -52,7 +52,13 @@ came out of it:
   figures of an earlier layout's 1,800-flop chain, while the sixth
   layout's chain 3 has 1,813 flops and polarity 1 and shifted by 1,313.
   The check now takes the chain's traced length less 500, with its
-  polarity.
+  polarity. Run again on the sixth layout's final database from the same
+  checkout (``scripts/netlist_sim/netlist_sim.sh cases``, 17 min beside
+  the seventh layout's route): 5 of 5 bad inputs rejected, scan_si_swapped
+  for the expected reason. The first such run also showed that the new
+  code had set the script's exit status from the bad input's own failing
+  run, so the script exited 1 after printing PASS; the status now has a
+  variable of its own, and the second run exited 0.
 
 The closed layout's sign-off run
 ================================

@@ -38,7 +38,12 @@ memory twice, after every check but routing, levels, goals and faults had
 reported; all passed except clocks (60.2 ps on 3 pins, pending row).
 Standard-cell TT leakage falls from 434.1 to 114.6 uW in the recovery
 (`scripts/leakage.tcl`). The run also found two faults of our own in
-`make signoff`, both fixed since (runs/sixth_signoff.rst).
+`make signoff`, both fixed since: four leakage steps that never started,
+and a bad input of the scan shift simulation refused for the wrong reason
+(runs/sixth_signoff.rst). The corrected steps were run again by hand on
+the same databases: the leakage comparison passes, the bad inputs are
+refused as they must be, and the recovered layout's own figures miss clk
+insertion and skew as the closed layout's do.
 
 Main's flow now builds the seventh layout (runs/seventh_pass.rst), whose
 changes answer the sixth's misses: the clock nets above the leaves are
@@ -269,10 +274,6 @@ Open:
 - the ECO stage with new cells (branch eco-route) is not in the flow: its
   route of the touched nets from a fresh session stops on pins of untouched
   nets (DRT-1231) after the first detailed pass (runs/fifth_closing.rst).
-- the bad-input check of the scan shift simulation was refused for the
-  wrong reason in that run (it expected an earlier layout's chain length);
-  it now reads the chain's traced length, and was run again on the sixth
-  layout's netlist after the change (runs/sixth_signoff.rst).
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
   and CI took 34 minutes on a clean clone with an empty HOME (beside a
