@@ -47,8 +47,8 @@ insertion and skew as the closed layout's do.
 
 Main's flow now builds the seventh layout (runs/seventh_pass.rst), whose
 changes answer the sixth's misses: the clock nets above the leaves are
-globally routed on M6 and M7 only (the sixth's trunk guides lay wholly on
-M4 and M5), clock gates at their largest size are split like leaf buffers
+globally routed on M6 and M7 only (the sixth's trunk guides ran on
+M4 and M5, none on M6 or M7), clock gates at their largest size are split like leaf buffers
 (no register clock pin over 55 ps at SS on the placement estimate, against
 65.4 ps on the sixth), and a band of M3 keeps the detailed route off the
 memories' edges. It has reached the last global route with no overflow
