@@ -72,4 +72,5 @@ sixth_signoff        3a77432   final, sign-off  +19.5     0         +1.7       -
 seventh_pass         2a829da   repair on tree   +14.6     0         +4.2       -         -       -
 seventh_pass         2a829da   global route     -2.5      -0.00     +4.3       0         -       -
 seventh_pass         d842868   final glob. rte  -         -         +6.2 FF    0         -       -
+seventh_pass         458d79b   detailed, 1st    -         -         -          -         77,040  -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -150,6 +150,12 @@ after the route took the sixth layout from -50.1 ps to +17.1 ps at SS.
 Detailed route
 ==============
 
-Not run when this record was written: the detailed route needs about 33
-GB for three and a half hours, and the machine's memory was held by the
-sixth layout's two sign-off runs until their end.
+``make -f flow/Makefile gds ROUTE_THREADS=14`` started at 05:25 UTC from
+the flow of 458d79b (the route stage's inputs are unchanged since), with
+the sixth layout's two sign-off runs still going beside it; it was paused
+from 05:31 to 05:36 while the closed layout's routing check needed the
+memory. The route put the non-default rules back on 221 clock nets and
+laid 20 M3 bands along the five memories' edges. Its first pass ended
+with 77,040 violations (the sixth layout's: 75,547), at 30.7 GB. The
+later passes, the ECO and the final stage had not run when this record
+was written.
