@@ -78,8 +78,18 @@ step netlist_sim_bad_inputs scripts/netlist_sim/netlist_sim.sh cases
 step block_figures openroad_script scripts/block_figures.tcl
 step leakage openroad_script REPORT=build/figures/leakage_closed.txt scripts/leakage.tcl
 # SIGNOFF_ARGS passes options such as --record to the runs. The two
-# layouts' runs go side by side (about three hours each alone).
-background signoff_run signoff run signoff/pinnacle_ldpc.toml ${SIGNOFF_ARGS:-}
+# layouts' runs go side by side (about three hours each alone), which needs
+# the machine's 47 GB nearly to themselves: each driver held 15 to 20 GB
+# with its tools on the sixth layout. SIGNOFF_SERIAL=1 runs them one after
+# the other instead.
+sign_off() {
+    if [ "${SIGNOFF_SERIAL:-0}" = 1 ]; then
+        step "$@"
+    else
+        background "$@"
+    fi
+}
+sign_off signoff_run signoff run signoff/pinnacle_ldpc.toml ${SIGNOFF_ARGS:-}
 
 # Recovered layout
 step block_figures_leakage openroad_script FINAL_DB=build/flow/13_leakage.odb SPEF=build/flow/13_leakage.spef \
@@ -89,7 +99,7 @@ step leakage_recovered openroad_script DB=build/flow/13_leakage.odb REPORT=build
 step leakage_bad_input refuses "leakage: FAIL" openroad_script REPORT=build/figures/leakage_closed_again.txt \
     BASELINE=build/figures/leakage_closed.txt scripts/leakage.tcl
 step footprint_bad_input make -f flow/Makefile footprint-case
-background signoff_run_leakage signoff run signoff/pinnacle_ldpc_leakage.toml ${SIGNOFF_ARGS:-}
+sign_off signoff_run_leakage signoff run signoff/pinnacle_ldpc_leakage.toml ${SIGNOFF_ARGS:-}
 await_background
 
 echo "signoff: $passed passed, $failed failed"

@@ -204,7 +204,9 @@ signoff` runs the two layouts' sign-off runs side by side; on the sixth
 layout it took 3 hours 39 minutes, and each run's driver held 15 to 20 GB
 with its tools beside it, so the two together need the machine's 47 GB
 nearly to themselves: with 6 to 10 GB of other work beside them the kernel
-ended the recovered layout's run twice (runs/sixth_signoff.rst). After
+ended the recovered layout's run twice (runs/sixth_signoff.rst).
+`SIGNOFF_SERIAL=1 make signoff` runs them one after the other instead
+(about three hours more). After
 the route, `flow/eco.sh` swaps the logic of failing setup paths to SLVT on
 the extracted wires, then swaps the cells of hold paths under 3 ps at FF
 (15 ps from input ports) one flavour slower wherever setup at SS keeps 10
