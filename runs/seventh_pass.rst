@@ -156,6 +156,6 @@ the sixth layout's two sign-off runs still going beside it; it was paused
 from 05:31 to 05:36 while the closed layout's routing check needed the
 memory. The route put the non-default rules back on 221 clock nets and
 laid 20 M3 bands along the five memories' edges. Its first pass ended
-with 77,040 violations (the sixth layout's: 75,547), at 30.7 GB. The
-later passes, the ECO and the final stage had not run when this record
-was written.
+with 77,040 violations (the sixth layout's: 75,547), at 30.7 GB, and its
+second with 16,817 (15,801) at 07:21 UTC. The later passes, the ECO and
+the final stage had not run when this record was written.
