@@ -5,6 +5,7 @@
 #   make vectors   regenerate the test vectors
 #   make bench     signoff's design and bench checks on the RTL
 #   make gate-window  the demapper's clock gate against its idle time, on the RTL and a bad input
+#   make lanes     only LANES = 32 elaborates; make lanes-case runs the check on a bad input
 #   make place     the flow through placement, with its reports and checks
 #   make leakage   the flow through GDS and the leakage recovery on its database
 #   make views     the hand-off views of the recovered block, in build/views
@@ -13,7 +14,7 @@
 SIGNOFF_CONFIG := signoff/pinnacle_ldpc.toml
 PYTHON := python3
 
-.PHONY: ci model-test tables tables-check vectors bench mutants gate-window place leakage views signoff clean
+.PHONY: ci model-test tables tables-check vectors bench mutants gate-window lanes lanes-case place leakage views signoff clean
 
 ci:
 	scripts/ci.sh
@@ -41,6 +42,18 @@ mutants:
 
 gate-window:
 	scripts/gate_window.sh
+
+lanes:
+	scripts/lanes_check.sh
+
+# The bad input leaves every module elaborating at any LANES: the six 32-lane
+# runs pass and the twelve others fail
+lanes-case:
+	mkdir -p build
+	! scripts/lanes_check.sh --case > build/lanes_case.txt 2>&1
+	grep -c '^pass .* LANES=32 .*: elaborates$$' build/lanes_case.txt | grep -qx 6
+	grep -qx 'lanes_check: FAIL 12 of 18' build/lanes_case.txt
+	@echo "lanes-case: the check fails on the bad input, as it must"
 
 place:
 	$(MAKE) -f flow/Makefile place

@@ -62,7 +62,9 @@ those that compare every decoded word with the reference model. A cover marked
      - First synthesis at LANES 32 and 16, counts by unit in the run record
        of the first synthesis: 166,012 and 161,458 cells, 2.8% apart, so LANES
        stays 32. The real count is about three times the estimate, because
-       every held bit costs a flop, an inverter and a hold gate on ASAP7.
+       every held bit costs a flop, an inverter and a hold gate on ASAP7. The
+       16-lane run elaborated the 32-lane schedule and tables, so its count is
+       a size estimate; only LANES = 32 elaborates now.
    * - DR-4
      - The schedule gives exactly 300.0 Mb/s, so a single lost cycle per step
        misses the goal (299.84 Mb/s). The known-zero last position of a chain

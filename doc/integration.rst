@@ -451,6 +451,8 @@ Known limits
   last five positions stay in the window until more symbols arrive.
 * A configuration write takes effect from the next chain only.
 * A core reset loses every word in the window and the output FIFO.
-* Only LANES = 32 is simulated.
+* LANES is 32. Elaboration stops with an error at any other value, since the
+  step schedule, the posterior port slot table and the generated tables are
+  built for 32 lanes.
 * Macro timing rests on typical-only SRAM views, so every SRAM figure is an
   estimate.

@@ -504,9 +504,10 @@ Units
      - ldpc_sram_*, ldpc_clock_gate, ldpc_sync, ldpc_reset_sync
      - macros, clock gates, synchronizers
 
-LANES (32 by default) must divide 64. Each lane holds 64 / LANES rows, and a
-layer takes 16 x 64 / LANES cycles. Only LANES = 32 is simulated; LANES = 16 is
-elaborated and synthesized for the size comparison of the first synthesis.
+LANES is 32: each lane holds two rows, and a layer takes 32 cycles. The step
+schedule, the posterior port slot table and the generated tables are built for
+32 lanes, so the top, the decoder and the check lane stop elaboration with an
+error at any other value.
 
 Size
 ----
@@ -519,8 +520,10 @@ a Q output, so every register that holds its value is a flop, an inverter
 and a recirculation multiplexer in front of it. The lanes' Q store (8,192
 bits) and the four record sets (7,680 bits) alone are about 16,000 flops and
 32,000 logic cells held this way, and the demapper's pipeline and word
-buffers add about 4,000 flops. Neither the lane count nor the arithmetic
-moves the figure much: 16 lanes gave 161,458 cells against 166,012 at 32.
+buffers add about 4,000 flops. The lane count does not move the figure much:
+a first synthesis at 16 lanes gave 161,458 cells against 166,012 at 32. That
+run elaborated the 32-lane schedule and tables with 16 lanes, so its count is a
+size estimate and not a working decoder.
 
 Clocks, resets, modes and test
 ==============================
@@ -695,10 +698,9 @@ each lane's decode.
      - unpacked read data
      - the word's select
 
-That is 1,216 entry gates over 14,016 registers, for either value of LANES. The
+That is 1,216 entry gates over 14,016 registers. The
 running-minimum ring, the fourth record set, is written in every lane cycle and
-stays behind the lane's logic gate, which then clocks about 110 registers at 32
-lanes. A lane has no group gate for its Q store, so the RTL holds 1,250 gates
+stays behind the lane's logic gate, which then clocks about 110 registers. A lane has no group gate for its Q store, so the RTL holds 1,250 gates
 in all: the entry gates, 32 lane gates, the shifters' and the demapper's.
 
 Every gate must reach its registers in about the same time, or the gate level
@@ -1142,7 +1144,7 @@ Modules
        data; hd_col out and hd_block in (the 64 stored decisions of one column
        block, registered in the output stage: hd_block is store[hd_col] of the
        previous cycle, so the decoder drives hd_col one cycle ahead of its use). It holds the two
-       ldpc_shifter instances, LANES ldpc_check_lane instances and
+       ldpc_shifter instances, 32 ldpc_check_lane instances and
        ldpc_record_unit.
    * - ldpc_output_stage
      - release_start and arguments; posterior read request and data; hd_col in

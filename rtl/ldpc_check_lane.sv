@@ -8,7 +8,8 @@
 module ldpc_check_lane
   import ldpc_tables_pkg::*;
 #(
-  // Only LANES = 32 is simulated; LANES = 16 is elaborated and synthesized.
+  // The step schedule, the posterior port slot table and the generated tables are built for
+  // 32 lanes, so only LANES = 32 elaborates.
   parameter int LANES = 32
 ) (
   input  logic                               clk,
@@ -38,6 +39,10 @@ module ldpc_check_lane
   localparam int ROWS = 64 / LANES;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int ENTRY_BITS = $clog2(Q_ENTRIES);
+
+  if (LANES != 32) begin : g_lanes_check
+    $error("LANES must be 32: the step schedule, the posterior port slot table and the generated tables are built for 32 lanes");
+  end
 
   // Records use the memory layout (min1 in bits 4 to 0, min2 in 9 to 5, idx in 13 to 10 and
   // sign j in bit 14 + j). The ring and the final records keep the sign parity in bit 30. Old

@@ -6,7 +6,8 @@
 module ldpc_decoder
   import ldpc_tables_pkg::*;
 #(
-  // Only LANES = 32 is simulated; LANES = 16 is elaborated and synthesized.
+  // The step schedule, the posterior port slot table and the generated tables are built for
+  // 32 lanes, so only LANES = 32 elaborates.
   parameter int LANES = 32
 ) (
   input  logic         clk,
@@ -43,12 +44,12 @@ module ldpc_decoder
   // Last posterior write issue, in decode cycles
   localparam int LAST_CYCLE = 4 * LAYER_CYCLES + 5;
 
-  if (ROWS < 2 || ROWS * LANES != 64) begin : g_lanes_check
-    $error("LANES must divide 64 and be at most 32");
+  if (LANES != 32) begin : g_lanes_check
+    $error("LANES must be 32: the step schedule, the posterior port slot table and the generated tables are built for 32 lanes");
   end
 
-  // The generated orders are checked for the write delay of 32 lanes
-  if (LANES == 32 && D_WRITE != 2 * ROWS + 5) begin : g_delay_check
+  // The generated orders are checked for the decoder's write delay
+  if (D_WRITE != 2 * ROWS + 5) begin : g_delay_check
     $error("write delay of the tables differs from the decoder's");
   end
 

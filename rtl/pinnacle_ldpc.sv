@@ -4,6 +4,8 @@
 // request at zero while its valid is low, and the schedule gives each memory
 // at most one owner a cycle, which the assertions below check.
 module pinnacle_ldpc #(
+  // The step schedule, the posterior port slot table and the generated tables are built for
+  // 32 lanes, so only LANES = 32 elaborates.
   parameter int LANES = 32
 ) (
   input  logic        clk,
@@ -36,6 +38,10 @@ module pinnacle_ldpc #(
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  if (LANES != 32) begin : g_lanes_check
+    $error("LANES must be 32: the step schedule, the posterior port slot table and the generated tables are built for 32 lanes");
+  end
 
   // Scan chains are stitched after synthesis
   assign scan_out = 16'd0;

@@ -70,3 +70,11 @@ plan, so it is left to the next change of the architecture, with its review.
 
 Not run: timing of the 16-lane netlist, and any simulation at 16 lanes through
 the top-level bench (the decoder's own unit bench passed at 16 lanes).
+
+Found later, in a top-level simulation at 16 lanes that this record did not
+run: the 16-lane elaboration kept the 32-lane step schedule, posterior port
+slot table and generated tables, and stopped on the top's assertion "posterior
+memory: two requests in one cycle" in the window's first steps. The 16-lane
+count is therefore a size estimate and not a working decoder. The top, the
+decoder and the check lane now refuse any LANES but 32 at elaboration
+(``make lanes``).

@@ -36,6 +36,8 @@ step model_tests make model-test
 step tables make tables-check
 step bench make mutants
 step gate_window make gate-window
+step lanes make lanes
+step lanes_bad_input make lanes-case
 step place placement
 step floorplan_check_bad_input make -f flow/Makefile check-floorplan-case
 step footprint_check make -f flow/Makefile footprint-check
