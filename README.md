@@ -132,7 +132,10 @@ make ci
 It runs the model's own tests, checks that the committed table package equals
 what its generator writes, runs signoff's lock, design, bench, coverage and
 mutants checks, runs the demapper's clock-gate check on the RTL and on its bad
-input (`make gate-window`, about 1.5 minutes), takes the flow through
+input (`make gate-window`, about 1.5 minutes), checks that the top, the
+decoder and the check lane elaborate at LANES = 32 and refuse 16 and 8, in
+read_slang and Verilator, and shows that check failing on RTL without the
+LANES checks (`make lanes`, `make lanes-case`, 25 seconds), takes the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), runs `signoff run
 --early` on the placed database and the floorplan and scan check, and shows
@@ -162,7 +165,7 @@ The RTL is frozen at commit b4dd5a7, whose RTL is unchanged since 64eb97d. The 4
 198.72 um (59,406 um2) and a core of 294.6 x 194.4 um. Later RTL changes need
 a reason from a report, a review or a failing test.
 
-One change has been made after the freeze: the lanes' Q store and the record
+Two changes have been made after the freeze. In the first, the lanes' Q store and the record
 sets are clocked per entry. The reason is a review finding. These registers
 were clocked in every cycle and held by recirculation multiplexers, about
 32,000 logic cells, 12% of the die and most of the storage's clock power, and
@@ -170,6 +173,12 @@ the requirements ask for clock gating. Each Q entry, old record, final record
 and prefetch record now sits behind a clock gate of its own with no multiplexer
 in front of its registers (specification, Clock gating), and the prefetch
 buffer is written in place instead of shifted.
+
+The second change makes the top, the decoder and the check lane stop
+elaboration at any LANES but 32. The reason is a failing simulation: at 16
+lanes the RTL elaborated with the 32-lane step schedule, posterior port slot
+table and generated tables, and a decode phase ran into the next demap phase.
+At 32 lanes the change adds no logic.
 
 ## Sign-off
 
@@ -263,11 +272,18 @@ Open:
   is not yet routed. Pending rows clock_insertion and clock_skew.
 - clock-pin slew at TT: 61.0 ps against 60 ps on 5 pins (recovered: 60.2
   ps on 3), behind a record-unit gate already at its largest size. The
-  seventh layout's tree stage splits such gates (pending rows).
+  seventh layout's tree stage splits such gates. Pending rows
+  pinnacle_ldpc:clocks:slew/* and pinnacle_ldpc_leakage:clocks:slew/*
+  cover the slew items only, so the port-register and tree items of the
+  clocks check still fail a run.
 - routing: the sixth layout's one spacing violation beside the lower
   posterior memory; rerouting that net alone from a fresh session stopped
   on an untouched scan-enable pin (DRT-1231, runs/sixth_pass.rst). The
-  seventh layout's route keeps M3 off the memories' edges (pending rows).
+  seventh layout's route keeps M3 off the memories' edges. Pending row
+  pinnacle_ldpc:routing:rules/Metal_Spacing/M3, whose item counts every M3
+  metal spacing marker; opens, shorts and other rules still fail a run. The
+  recovered layout has no routing row, since its routing check has not
+  reported.
 - the recovered layout's routing, levels, goals and faults checks, and its
   sign-off figures in runs/signoff.csv: its run was ended by the kernel for
   memory, twice, with other work beside it.
@@ -298,6 +314,14 @@ Open:
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
+- found by reading the RTL, not simulated: after a core reset, a parity
+  failure that the fabric had already captured can set IRQ_STATUS[0] a
+  second time; STATUS[1] reads 0 once the last position has left the
+  window, while its words can still be entering or waiting in the output
+  FIFO; the specification says that the first status copy after a core
+  reset is ignored, where the RTL drops copies while the synchronized core
+  reset is high; and it derives the hresetn minimum from the status
+  transfer, where the RTL's comment gives the configuration request.
 - the designed tree names each stage net after its buffer, which Verilog
   does not allow; the ECO stage renames those nets (`flow/net_names.tcl`,
   139 on the fourth layout's global-route database, after which the scan
