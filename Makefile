@@ -25,11 +25,13 @@ model-test:
 tables:
 	$(PYTHON) model/gen_tables.py
 
-# The committed package must equal what its generator writes now
+# The committed package must equal what its generator writes now, and the
+# specification's code tables must equal the package
 tables-check:
 	mkdir -p build/tables
 	$(PYTHON) model/gen_tables.py --output build/tables/ldpc_tables_pkg.sv
 	cmp build/tables/ldpc_tables_pkg.sv rtl/ldpc_tables_pkg.sv
+	$(PYTHON) model/doc_tables.py --check doc/specification.rst
 
 vectors:
 	$(PYTHON) model/gen_vectors.py

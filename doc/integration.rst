@@ -174,21 +174,25 @@ Resets
    * - rst_n
      - asynchronous
      - any time, synchronized to clk inside
-     - 32 clk cycles
+     - 32 clk cycles and 8 hclk cycles
    * - hresetn
      - sampled on hclk, timed as an hclk input
      - synchronous to hclk
-     - 8 hclk cycles
+     - 8 hclk cycles and 8 clk cycles
 
 Every flop resets synchronously, so both clocks must run during either reset.
-The 32 cycles of rst_n also cover a configuration round on hclk. The resets may
-come in any order and overlap. Once both have been low for their minimum
-lengths, the block is as after power-up.
+Each minimum counts cycles of both clocks, because it also covers the
+configuration and status handshakes between them. The resets may come in any
+order and overlap. Once both have been low for their minimum lengths, the block
+is as after power-up.
 
 A core reset alone stops decoding and empties the window, the symbol buffer and
 the output FIFO, so words not yet taken are lost. sym_ready and dec_valid fall
-within three clk edges of rst_n falling. A transfer completed in those cycles is
-cleared with the rest of the core's state. After the reset, symbols are
+within three clk edges of rst_n falling. A decoded word taken in those cycles
+has left the block. Symbols taken in them are lost with the core's state. From
+power-up the link outputs are undefined until the second clk edge with rst_n
+low, so the equalizer and deframer must not transfer until then (they stay in
+reset, or hold sym_valid and dec_ready low). After the reset, symbols are
 discarded until the equalizer sends a sym_first. The AHB slave keeps working
 and STATUS[0] reads 1.
 
@@ -295,15 +299,16 @@ NOISE_SCALE and TERMINATION. To change it, software must:
 #. poll STATUS until bit 2 reads 0, which means the core holds the new values,
 #. let the equalizer send the next chain's sym_first.
 
-If a sym_first arrives within a handshake round of the write, the new chain
-takes either the old or the new values, never a mix. Positions already accepted
-keep their chain's values. The reset values give a noise scale of 32, which is a
-noise variance of 2,048 per dimension in the input scale under the reference
-model's convention (n = 65,536 / sigma^2), and termination on with 32
-positions.
+If a sym_first arrives within the write's latency (the interface, Configuration
+timing), the new chain takes either the old or the new values, never a mix.
+Positions already accepted keep their chain's values. The reset values give a
+noise scale of 32, which is a noise variance of 2,048 per dimension in the
+input scale under the reference model's convention (n = 65,536 / sigma^2), and
+termination on with 32 positions.
 
-RELEASED, PARITY_ERRORS and STATUS[1] trail the core by one handshake round,
-and a read returns either the old or the new value.
+RELEASED, PARITY_ERRORS and STATUS[1] trail the core by the bounds given in
+the interface (Status timing), and a read returns either the old or the new
+value.
 
 Scan
 ====
@@ -348,7 +353,9 @@ averages nine words per 1.92 us.
 A position's first word leaves about five steps (9.6 us) after its last symbol
 in steady state, later when the following positions arrive slowly, because a
 step starts only once the entering position is complete. At the end of a
-terminated chain the window flushes without waiting for more symbols.
+terminated chain the window flushes without waiting for more symbols until the
+next chain's first position enters it. The chain's remaining positions then
+leave as the next chain's positions arrive.
 
 Timing models against flat timing
 =================================
@@ -449,6 +456,9 @@ Known limits
 
 * With termination disabled, a chain ends only at the next sym_first, so the
   last five positions stay in the window until more symbols arrive.
+* The flush at the end of a terminated chain stops when the next chain's first
+  position enters the window, and the chain's remaining positions then leave
+  only as the next chain's positions arrive.
 * A configuration write takes effect from the next chain only.
 * A core reset loses every word in the window and the output FIFO.
 * LANES is 32. Elaboration stops with an error at any other value, since the

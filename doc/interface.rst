@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, at least 32 clk cycles
+     - core reset, active low, at least 32 clk cycles and 8 hclk cycles
    * - sym_valid
      - in
      - 1
@@ -83,7 +83,8 @@ Ports
      - in
      - 1
      - hclk
-     - fabric reset, active low, deasserted synchronously, at least 8 hclk cycles
+     - fabric reset, active low, deasserted synchronously, at least 8 hclk
+       cycles and 8 clk cycles
    * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
      - in
      - -
@@ -127,7 +128,9 @@ sym_first at a position boundary ends the running chain there.
 
 sym_ready is low while the core is in reset and while the symbol memory has no
 free slot for the arriving position. While symbols are being discarded it is
-high when a slot is free, so that a sym_first can always be stored. sym_ready depends on registered state only and never on sym_valid.
+high when a slot is free, so that a sym_first can always be stored. sym_ready
+depends on registered state only and never on sym_valid. sym_valid, sym_first
+and the symbol may change at any time before the transfer.
 
 Decoded output
 ==============
@@ -142,15 +145,19 @@ terminated chain is sent as well, and its known-zero information bits come out
 as decided. Positions leave in chain order, and chains follow each other with
 no marker; the deframer counts positions as it counts them on the transmit side.
 
-dec_valid is low while the core is in reset. The core enters reset at the second rising clk edge after rst_n falls, so from power-up the link outputs are undefined for those two edges. Once dec_valid is high, the word
-and its flags stay stable until taken. dec_ready may be held low for any time:
-the output FIFO (16 words) fills, the window stalls at the next step boundary,
-and the symbol memory then fills and lowers sym_ready. No word is lost.
+dec_valid is low while the core is in reset. From power-up the link outputs
+are undefined until the second clk edge with rst_n low. Once dec_valid is high,
+the word and its flags stay stable until taken. dec_ready may be held low for
+any time: the output FIFO (16 words) fills, the window stalls at the next step
+boundary, and the symbol memory then fills and lowers sym_ready. No word is
+lost.
 
 Latency: a position is released after it has been in the window for five steps,
 so its first word appears about 5 x 1,920 cycles after its last symbol, plus the
 wait for the following positions. At the end of a terminated chain the window
-flushes without waiting for more symbols.
+flushes without waiting for more symbols until the next chain's first position
+enters it. The chain's remaining positions then leave as the next chain's
+positions arrive.
 
 Registers
 =========
@@ -188,7 +195,9 @@ the following cycle and read data is driven in it.
      - STATUS
      - RO
      - 0x00000001 while the core is in reset, else 0 after hresetn
-     - [0] core in reset; [1] core busy (a position in the window or waiting);
+     - [0] core in reset; [1] core busy, with a position in the window or
+       completely received and waiting (a partly received position does not
+       count);
        [2] configuration write pending: set by a write to NOISE_SCALE or
        TERMINATION, cleared when a copy loaded after that write has been
        acknowledged by the core
@@ -196,12 +205,13 @@ the following cycle and read data is driven in it.
      - RELEASED
      - RO
      - 0
-     - positions released since the core reset, wrapping
+     - positions whose ninth word has entered the output FIFO since the core
+       reset, wrapping
    * - 0x014
      - PARITY_ERRORS
      - RO
      - 0
-     - released positions with dec_parity_ok low, wrapping
+     - positions counted in RELEASED with dec_parity_ok low, wrapping
    * - 0x018
      - IRQ_STATUS
      - W1C
@@ -219,23 +229,27 @@ read 0.
 Configuration timing
 --------------------
 
-A write to NOISE_SCALE or TERMINATION reaches the core's copy within about 10 ns
-(a handshake round) and takes effect at the next sym_first that the input buffer
-accepts after that. Positions already accepted keep the configuration of their
-chain. The order of a write and a sym_first that meet within one handshake round
-is free: the new chain uses either the old or the new value, never a mix. Software that
-needs the new value for the next chain writes the registers, waits until
-STATUS[2] reads 0 and then lets the transmitter start that chain.
+A write to NOISE_SCALE or TERMINATION reaches the core's copy at most 8 clk and
+4 hclk cycles after the end of its data phase (about 18 ns at the rated 1.0 GHz
+clk and 400 MHz hclk) and takes effect at the next sym_first that the input
+buffer accepts after that. Positions already accepted keep the configuration of
+their chain. The order of a write and a sym_first that meet within that time is
+free: the new chain uses either the old or the new value, never a mix.
+Software that needs the new value for the next chain writes the registers,
+waits until STATUS[2] reads 0 and then lets the transmitter start that chain.
 
 Status timing
 -------------
 
-RELEASED, PARITY_ERRORS and STATUS[1] are copies that trail the core by one
-handshake round. A read while they change returns either the old or the new
-value, never a mix. While the core is in reset, STATUS reads 1 in bit 0 and
-RELEASED and PARITY_ERRORS read 0. IRQ_STATUS[0] is set when a status copy
-carries a parity failure; a W1C write in the same cycle as a new failure leaves
-it set.
+RELEASED, PARITY_ERRORS and STATUS[1] are copies of the core's state.
+RELEASED and PARITY_ERRORS show a position at most 8 hclk and 6 clk cycles
+after its ninth word enters the output FIFO (about 26 ns), and STATUS[1] trails
+the core by at most 8 hclk and 4 clk cycles. A read while they change returns
+either the old or the new value, never a mix. While the core is in reset,
+STATUS reads 1 in bit 0 and RELEASED and PARITY_ERRORS read 0. IRQ_STATUS[0] is
+set when a status copy carries a parity failure; a W1C write in the same cycle
+as a new failure leaves it set. A parity failure in the last status round
+before a core reset may not set IRQ_STATUS[0].
 
 Resets
 ======
@@ -245,6 +259,12 @@ output buffers and the status counters, and lowers sym_ready and dec_valid; the 
 still in the output FIFO are lost.
 sym_ready and dec_valid fall within three clk edges of rst_n falling. After the reset the core discards symbols
 until a sym_first.
+
+After a core reset the core's copy is loaded from the holding register in its
+first cycle out of reset, the cycle in which sym_ready can first rise. The
+holding register does not load during the core reset, so a write made during
+it, or in the last handshake round before it, reaches the core one round after
+the reset, and STATUS[2] reads 1 after the reset until it has.
 
 A fabric reset (hresetn) alone returns every register to its reset value, and
 the reset values are copied to the core. The core keeps decoding: chains that

@@ -54,6 +54,195 @@ The model requires:
 Columns 0 to 8 carry the 576 information bits of a position and columns 9 to 11
 its parity.
 
+The tables below are printed from the committed package by
+``model/doc_tables.py``.
+
+.. list-table:: Edge slots in read order
+   :header-rows: 1
+
+   * - Read slot
+     - Layer 0 block
+     - Part
+     - Shift
+     - Layer 1 block
+     - Part
+     - Shift
+     - Layer 2 block
+     - Part
+     - Shift
+   * - 0
+     - 0
+     - B1
+     - 6
+     - 1
+     - B1
+     - 26
+     - 0
+     - B1
+     - 55
+   * - 1
+     - 2
+     - B1
+     - 11
+     - 4
+     - B1
+     - 3
+     - 3
+     - B1
+     - 58
+   * - 2
+     - 3
+     - B1
+     - 22
+     - 7
+     - B1
+     - 29
+     - 6
+     - B1
+     - 53
+   * - 3
+     - 5
+     - B1
+     - 14
+     - 10
+     - B1
+     - 17
+     - 9
+     - B1
+     - 10
+   * - 4
+     - 6
+     - B1
+     - 44
+     - 2
+     - B0
+     - 1
+     - 1
+     - B0
+     - 10
+   * - 5
+     - 8
+     - B1
+     - 29
+     - 5
+     - B0
+     - 9
+     - 4
+     - B0
+     - 3
+   * - 6
+     - 9
+     - B1
+     - 40
+     - 8
+     - B0
+     - 36
+     - 7
+     - B0
+     - 44
+   * - 7
+     - 11
+     - B1
+     - 35
+     - 11
+     - B0
+     - 8
+     - 10
+     - B0
+     - 5
+   * - 8
+     - 0
+     - B0
+     - 38
+     - 2
+     - B1
+     - 4
+     - 1
+     - B1
+     - 4
+   * - 9
+     - 1
+     - B0
+     - 14
+     - 5
+     - B1
+     - 29
+     - 4
+     - B1
+     - 25
+   * - 10
+     - 3
+     - B0
+     - 25
+     - 8
+     - B1
+     - 59
+     - 7
+     - B1
+     - 33
+   * - 11
+     - 4
+     - B0
+     - 60
+     - 11
+     - B1
+     - 52
+     - 10
+     - B1
+     - 6
+   * - 12
+     - 6
+     - B0
+     - 58
+     - 0
+     - B0
+     - 59
+     - 2
+     - B0
+     - 13
+   * - 13
+     - 7
+     - B0
+     - 5
+     - 3
+     - B0
+     - 4
+     - 5
+     - B0
+     - 43
+   * - 14
+     - 9
+     - B0
+     - 39
+     - 6
+     - B0
+     - 7
+     - 8
+     - B0
+     - 52
+   * - 15
+     - 10
+     - B0
+     - 34
+     - 9
+     - B0
+     - 34
+     - 11
+     - B0
+     - 63
+
+.. list-table:: Write order
+   :header-rows: 1
+
+   * - Layer
+     - Read slots, write 0 first
+   * - 0
+     - 1, 3, 5, 7, 8, 10, 12, 14, 0, 2, 4, 6, 9, 11, 13, 15
+   * - 1
+     - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+   * - 2
+     - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+
 Chains and termination
 ----------------------
 
@@ -407,8 +596,9 @@ Flow control and throughput
 
 The input buffer packs three symbols into a symbol memory word and writes it
 when the demapper does not read that cycle. The symbol memory has eight slots
-of 32 words: five for the window and three for arriving positions. sym_ready
-falls when no slot is free for the arriving position. A step starts only when
+of 32 words in one pool. The input buffer holds a free slot for the arriving
+position, and a slot is freed when its position is released. sym_ready falls
+when no slot is free for the arriving position. A step starts only when
 the entering position is complete and the FIFO has room, so a full FIFO stalls
 the window and then backs up to sym_ready.
 
@@ -556,27 +746,28 @@ datapath and storage registers that are always written before they are read
 have no reset: the lanes' pipeline registers, Q entries and record sets, and the
 prefetch buffer (Clock gating). sym_ready and
 dec_valid are forced low from that synchronized reset, so they change only on a
-clk edge and the logic behind them keeps working until they have fallen. A
-transfer offered in the two or three cycles between rst_n falling and the
-synchronized reset is taken by the running logic and then lost with the rest of
-the core's state. The core reset clears the window, the symbol and output
-buffers and all counters, but not the memories, whose contents are never read
-before they are written again.
+clk edge and the logic behind them keeps working until they have fallen. In
+the two or three cycles between rst_n falling and the synchronized reset, a
+decoded word taken by the deframer has left the block, and a symbol taken by
+the running logic is lost with the rest of the core's state. The core reset
+clears the window, the symbol and output buffers and all counters, but not the
+memories, whose contents are never read before they are written again.
 
-rst_n must stay low for at least 32 clk cycles. That covers the synchronizer
-(3 cycles), the acknowledge path of the configuration handshake into hclk
-(about 3 hclk cycles) and one full request round from the fabric (about 3 hclk
-and 3 clk cycles), so that the core leaves reset with the fabric's holding
-register stable.
+rst_n must stay low for at least 32 clk cycles and 8 hclk cycles. That covers
+the synchronizer (3 cycles), the acknowledge path of the configuration
+handshake into hclk (about 3 hclk cycles) and one full request round from the
+fabric (about 3 hclk and 3 clk cycles), so that the core leaves reset with the
+fabric's holding register stable.
 
 Fabric reset
 ------------
 
 hresetn is deasserted synchronously to hclk, as AHB-Lite requires. The AHB
 slave resets synchronously on it directly and takes an access in the first
-cycle after reset. hresetn must stay low for at least 8 hclk cycles, which
-covers a status transfer in flight: the core's acknowledge path into clk (3
-cycles), one core request (1 cycle) and its synchronizer into hclk (3 cycles).
+cycle after reset. hresetn must stay low for at least 8 hclk cycles and 8 clk
+cycles, which covers a status transfer in flight: the core's acknowledge path
+into clk (3 cycles), one core request (1 cycle) and its synchronizer into hclk
+(3 cycles).
 A fabric reset returns the registers to their reset values, and these reach the
 core by the normal copy. The core keeps decoding during a fabric reset.
 
@@ -591,10 +782,15 @@ core, on seeing the synchronized request differ from its acknowledge, copies the
 holding register into its own configuration and sets the acknowledge to the
 request. The holding register is not cleared by hresetn, so a fabric reset
 during a transfer cannot change the word that the core is capturing. Copies
-repeat continuously, so a register write reaches the core within about 10 ns.
-The core's copy resets to the register reset values. A write to NOISE_SCALE or
-TERMINATION sets a pending flag (STATUS[2]) that clears when a copy loaded after
-the write has been acknowledged.
+repeat continuously, so a register write reaches the core within the bound of
+the interface (Configuration timing). The core's copy resets to the register
+reset values. After a core reset the core's copy is loaded from the holding
+register in its first cycle out of reset, the cycle in which sym_ready can
+first rise. The holding register does not load during the core reset, so a
+write made during it, or in the last handshake round before it, reaches the
+core one round after the reset, and STATUS[2] reads 1 after the reset until it
+has. A write to NOISE_SCALE or TERMINATION sets a pending flag (STATUS[2]) that
+clears when a copy loaded after the write has been acknowledged.
 
 Status crosses back the same way, from a core holding register that rst_n does
 not clear: the released-position count, the parity-error count, a busy flag
