@@ -74,4 +74,6 @@ seventh_pass         2a829da   global route     -2.5      -0.00     +4.3       0
 seventh_pass         d842868   final glob. rte  -         -         +6.2 FF    0         -       -
 seventh_pass         458d79b   detailed, 1st    -         -         -          -         77,040  -
 seventh_pass         458d79b   detailed, 2nd    -         -         -          -         16,817  -
+seventh_pass         472ab24   rebuild, synth.  -         -         -          -         -       -
+seventh_pass         472ab24   global route     -2.5      -0.00     +4.3       0         -       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

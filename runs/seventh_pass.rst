@@ -159,3 +159,34 @@ laid 20 M3 bands along the five memories' edges. Its first pass ended
 with 77,040 violations (the sixth layout's: 75,547), at 30.7 GB, and its
 second with 16,817 (15,801) at 07:21 UTC. The later passes, the ECO and
 the final stage had not run when this record was written.
+
+Rebuild from an empty build folder
+==================================
+
+The build folder of the run above did not survive a change of machine, so
+the seventh layout was built again from an empty folder with
+``make -f flow/Makefile gds leakage views ROUTE_THREADS=14``, started at
+18:40 UTC on commit 472ab24, whose RTL adds the LANES check (elaboration
+stops at any LANES but 32) and nothing else.
+
+That change adds no logic. The flow's synthesis of the RTL of 0f8b297 (in a
+checkout of its own) and of 472ab24 gave netlists of 942,189 lines that
+differ in 17,898 lines, each a source-line attribute (check lane and decoder); with
+every ``(* src = ... *)`` attribute line removed, both are 912,589 lines
+with the same sha256 (c9535b76).
+Every stage through the last global route then repeated the earlier run's
+figures exactly:
+
+=====================================  ==================  ==================
+Stage                                  Earlier run         Rebuild
+=====================================  ==================  ==================
+synthesis                              -                   279 s
+repair on the tree, setup / hold       +14.6 / +4.2 ps     +14.6 / +4.2 ps
+hold buffers, repair + hold stages     4,441 + 139         4,441 + 139
+first global route, overflow, usage    0, 30.12%           0, 30.12%
+setup on the global routes             -29.4 ps            -29.4 ps
+after repair and incremental reroute   -2.5 ps             -2.5 ps
+last hold sessions, FF                 27 + 2 buffers      27 + 2 buffers
+=====================================  ==================  ==================
+
+The detailed route started at 19:46 UTC at 14 threads.
