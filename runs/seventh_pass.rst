@@ -189,4 +189,4 @@ after repair and incremental reroute   -2.5 ps             -2.5 ps
 last hold sessions, FF                 27 + 2 buffers      27 + 2 buffers
 =====================================  ==================  ==================
 
-The detailed route started at 19:46 UTC at 14 threads.
+The detailed route started at 19:28 UTC at 14 threads.
