@@ -361,7 +361,7 @@ Timing models against flat timing
 =================================
 
 For a few port paths, the table compares each Liberty model with flat timing
-of the recovered block at the same corner: its netlist, its extracted wires,
+of the recovered block at the same corner (seventh layout, flow of 472ab24): its netlist, its extracted wires,
 propagated clocks and the 5% derates. Both sessions use the same plain
 constraints, delay 0 on the port from its clock at the clk or hclk pin, with
 30 ps setup and 8 ps hold uncertainty. Setup and hold times are at the input
@@ -377,64 +377,64 @@ the comparison to ``build/views/compare_SS.txt`` and ``compare_FF.txt``.
      - FF flat
      - FF model
    * - sym_i[0], setup
-     - -31.8
-     - -44.6
-     - -80.1
-     - -89.8
+     - 39.8
+     - 25.4
+     - -40.0
+     - -50.0
    * - sym_i[0], hold
-     - 142.7
-     - 111.4
-     - 147.3
-     - 127.9
+     - 70.9
+     - 39.9
+     - 105.8
+     - 87.0
    * - sym_valid, setup
-     - 221.4
-     - 210.0
-     - 68.3
-     - 57.4
+     - 231.2
+     - 211.3
+     - 90.8
+     - 75.8
    * - sym_valid, hold
-     - 151.1
-     - 105.6
-     - 147.6
-     - 121.3
+     - 86.4
+     - 52.0
+     - 106.1
+     - 85.5
    * - dec_data[0], clock to output, max
-     - 503.3
-     - 496.6
-     - 328.3
-     - 320.0
+     - 481.7
+     - 476.5
+     - 298.8
+     - 292.1
    * - dec_data[0], clock to output, min
-     - 411.4
-     - 484.9
-     - 272.8
-     - 318.8
+     - 394.9
+     - 463.3
+     - 249.2
+     - 291.1
    * - dec_valid, clock to output, max
-     - 813.5
-     - 786.4
-     - 573.8
-     - 552.2
+     - 790.2
+     - 764.7
+     - 505.5
+     - 488.0
    * - dec_valid, clock to output, min
-     - 601.2
-     - 774.3
-     - 396.5
-     - 543.8
+     - 568.5
+     - 761.0
+     - 343.4
+     - 482.2
    * - ahb_hwdata[0], setup
-     - 246.8
-     - 232.2
-     - 98.7
-     - 91.0
+     - 279.7
+     - 263.5
+     - 118.4
+     - 110.3
    * - ahb_hwdata[0], hold
-     - -47.2
-     - -57.8
-     - -1.7
-     - -7.7
+     - -77.9
+     - -90.0
+     - -22.5
+     - -28.9
 
 The models are optimistic at the ports. A model holds one delay for each
 arc, the late one, so its minimum clock to output equals its maximum
-(dec_valid reads 173.1 ps slower than flat timing at SS and 147.3 ps at FF),
-and its hold times at the symbol inputs read 31.3 to 45.5 ps below flat
-timing at SS and 19.4 to 26.3 ps at FF. Hold at the block's ports must
+(dec_valid reads 192.5 ps slower than flat timing at SS and 138.8 ps at FF),
+and its hold times at the symbol inputs read 31.0 to 34.4 ps below flat
+timing at SS and 18.8 to 20.6 ps at FF. Hold at the block's ports must
 therefore be checked with flat timing, from the netlist and the SPEF, and
 not with the models. The models' setup times and maximum clock to output
-are within 27.1 ps of flat timing, all on the optimistic side, since the
+are within 25.5 ps of flat timing, all on the optimistic side, since the
 models leave out the 5% derates.
 
 Vt mix and leakage

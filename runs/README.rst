@@ -76,4 +76,7 @@ seventh_pass         458d79b   detailed, 1st    -         -         -          -
 seventh_pass         458d79b   detailed, 2nd    -         -         -          -         16,817  -
 seventh_pass         472ab24   rebuild, synth.  -         -         -          -         -       -
 seventh_pass         472ab24   global route     -2.5      -0.00     +4.3       0         -       -
+seventh_pass         472ab24   detailed, 13th   -37.9     -0.16     +26.9 SS   -         0       -
+seventh_pass         472ab24   ECO, own timing  +23.1     0         +4.9 FF    -         0       -
+seventh_signoff      d2805cc   final, sign-off  +14.6     0         +4.9       -         0       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

@@ -189,4 +189,38 @@ after repair and incremental reroute   -2.5 ps             -2.5 ps
 last hold sessions, FF                 27 + 2 buffers      27 + 2 buffers
 =====================================  ==================  ==================
 
-The detailed route started at 19:28 UTC at 14 threads.
+The detailed route started at 19:28 UTC at 14 threads, with the machine
+otherwise quiet but for a CI run in its first minutes. It ended with no
+violation after 13 passes, in 7,541 s (the earlier run, beside the sixth
+layout's sign-off runs and with a pause, needed 20 passes and 13,773 s), at
+a peak of 32.9 GB. The router's passes are not repeatable exactly across
+the two runs, although both used 14 threads (first pass 76,935 against
+77,040). Violations after each pass:
+76,935, 17,012, 16,211, 1,331, 229, 100, 82, 42, 41, 38, 12, 12, 0.
+Wire 1,292,011 um, 1,802,488 vias.
+
+The ECO (``flow/eco.sh``) found setup -37.9 ps at SS on the extracted
+route, moved 73 cells of the failing paths to SLVT (+23.1 ps), and then
+took 4 cells of hold paths under 3 ps at FF one flavour slower, after which
+no hold endpoint was under its target (hold +4.9 ps at FF in both modes,
+setup unchanged at +23.1 ps). Final stage 17 s, GDS 28 s.
+
+``scripts/block_figures.tcl`` on ``12_final`` with the ECO's extraction (flow of 472ab24):
+
+==========================  ============  ===============  =============
+Figure                      Target        Sixth layout     Seventh layout
+==========================  ============  ===============  =============
+clk insertion at SS         <= 350 ps     404.8 ps         337.1 ps
+clk skew at SS, all sinks   <= 80 ps      88.9 ps          78.8 ps
+hclk insertion, skew        350, 80 ps    80.5, 6.9 ps     80.6, 6.0 ps
+SLVT, RVT share             <= 35, >= 30  21.1%, 52.7%     21.1%, 52.6%
+cells (fill, taps out)      -             151,894          151,989
+utilization                 -             56.0%            56.0%
+==========================  ============  ===============  =============
+
+The latest clk sinks are the forward shifter's output registers (336.1 to
+337.1 ps), the earliest the input buffer's queue (258.5 ps). A scratch
+OpenSTA reading of the register clock pins at TT on the same database and
+extraction gave at most 52.35 ps (u_decoder/u_record_unit/old_record[1152],
+none of 27,359 pins over 55 ps); the sixth layout's worst read 61.0 ps in
+sign-off.

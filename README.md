@@ -7,58 +7,33 @@ max-log 256-QAM demapping, and releases 576 information bits every 1,920 cycles,
 300 Mb/s at 1.0 GHz. It is one flat ASAP7 block with five SRAM macros and an
 AHB-Lite control port on the 400 MHz fabric clock.
 
-![Routed block (sixth layout), cells coloured by unit](doc/layout_routed.png)
+![Routed block (seventh layout), cells coloured by unit](doc/layout_routed.png)
 
 The routed design: lanes in blue, shifters orange, record unit green,
 demapper red, output stage brown, macros grey (LLR and symbol memories on the
 west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
-The block is not signed off. The latest full sign-off run is of the sixth
-layout: `make signoff` from a clean checkout of commit 3a77432
-(runs/sixth_signoff.rst), on the flow of 65af84b through routing, the ECO
-and the final stage (runs/sixth_pass.rst). The closed layout's `signoff
-run` ends SIGNOFF OPEN: 25 checks pass, among them setup and hold in both
-modes at every corner (setup +19.5 ps, hold +1.7 ps at FF), slew and
-capacitance, the RTL proof, equivalence, gate-level simulation, DRC, LVS,
-power (90.74 mW at TT) and IR drop (VDD 1.32%), and two are open on their
-pending rows:
-
-- clocks: clock-pin slew at TT 61.0 ps against 60 ps on 5 of 27,354 pins,
-  behind a record-unit clock gate (ICGx5) that drives its 30 registers
-  directly;
-- routing: one M3 spacing violation that the detailed router left beside
-  the lower posterior memory (u_post_mem/macro_rdata_lo[21]).
-
-Our own checks on it: scan shift (16 chains, 27,342 flops) and four-state
-reset (4 of 4 cases) pass; clk insertion 404.8 ps against 350 ps and skew
-88.9 ps against 80 ps miss (pending rows; the fifth layout read 371.2 and
-71.2 ps). The recovered layout's sign-off run was ended by the kernel for
-memory twice, after every check but routing, levels, goals and faults had
-reported; all passed except clocks (60.2 ps on 3 pins, pending row).
-Standard-cell TT leakage falls from 434.1 to 114.6 uW in the recovery
-(`scripts/leakage.tcl`). The run also found two faults of our own in
-`make signoff`, both fixed since: four leakage steps that never started,
-and a bad input of the scan shift simulation refused for the wrong reason
-(runs/sixth_signoff.rst). The corrected steps were run again by hand on
-the same databases: the leakage comparison passes, the bad inputs are
-refused as they must be, and the recovered layout's own figures miss clk
-insertion and skew as the closed layout's do.
-
-Main's flow now builds the seventh layout (runs/seventh_pass.rst), whose
-changes answer the sixth's misses: the clock nets above the leaves are
-globally routed on M6 and M7 only (the sixth's trunk guides ran on
-M4 and M5, none on M6 or M7), clock gates at their largest size are split like leaf buffers
-(no register clock pin over 55 ps at SS on the placement estimate, against
-65.4 ps on the sixth), and a band of M3 keeps the detailed route off the
-memories' edges. It has reached the last global route with no overflow
-and no congested gcell (the sixth kept 74 tracks over), setup -2.5 ps
-after repair on the global routes; its detailed route was running when
-this was written, so it has no routed figures yet.
+The closed seventh layout is signed off at its own level, and the recovered
+one is not yet. The seventh layout was built by the flow of commit 472ab24
+from an empty build folder through routing, the ECO, the final stage, the
+leakage recovery and the hand-off views (runs/seventh_pass.rst). Its
+closed layout's `signoff run signoff/pinnacle_ldpc.toml --record`, run in
+the main checkout at commit d2805cc, ends SIGNOFF PASS with 28 checks
+passed and none open (runs/seventh_signoff.rst). Setup is +14.6 ps and hold
++4.9 ps at FF, clock-pin slew at TT 52.35 ps (60), power 90.70 mW at TT and
+IR drop 1.38% on VDD. Routing is clean, and the RTL proof, equivalence,
+gate-level simulation, DRC and LVS pass. Our own checks on it pass too. Scan
+shift covers 16 chains and 27,342 flops, and the four-state reset passes 4
+of 4 cases. clk insertion is 337.1 ps (target 350) and skew 78.8 ps (80).
+Standard-cell TT leakage falls from 437.5 to 113.9 uW in the recovery
+(-74.0%). The recovered layout's sign-off run was still going when this was
+written. The block is not released: `make signoff` from a clean checkout has
+not run on this layout, and both layouts must end SIGNOFF PASS in it.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
-![The sixth layout's clk tree on its final database: tree cells red, clock gates green, clock buffers pink, lines from each tree cell to its loads](doc/clock_tree_routed.png)
+![The seventh layout's clk tree on its final database: tree cells red, clock gates green, clock buffers pink, lines from each tree cell to its loads](doc/clock_tree_routed.png)
 
 ![Static drop on VDD, blue low to red high (8.4 mV worst, second layout)](doc/ir_vdd.png)
 
@@ -66,51 +41,50 @@ this was written, so it has no routed figures yet.
 
 ## Targets and results
 
-The closed column is the sixth layout in `make signoff` from a clean
-checkout of commit 3a77432 (runs/sixth_signoff.rst): its `signoff run
-signoff/pinnacle_ldpc.toml --record` and our own checks on the same
-database (flow of 65af84b). The recovered column is the leakage recovery
-on it, its sign-off run from the same checkout, which the kernel ended for
-memory before routing, levels, goals and faults, and our own checks on its
-database. Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
+The closed column is the seventh layout's `signoff run
+signoff/pinnacle_ldpc.toml --record` at commit d2805cc
+(runs/seventh_signoff.rst) and our own checks on the same database (flow of
+472ab24). The recovered column is the leakage recovery on it: our own
+checks, and those checks of its sign-off run that had reported when this
+was written. Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
 with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The SRAM timing views
 are typical only, so every SRAM figure is an estimate.
 
-| Item | Target | Closed (sixth layout) | Recovered |
+| Item | Target | Closed (seventh layout) | Recovered |
 |---|---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300 Mb/s, bench 16 of 16 | bench 16 of 16 |
 | bench, coverage, mutants | pass | pass (mutants 2 of 2, one survivor listed) | pass |
 | equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
 | RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
 | gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
-| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
+| structure and crossings | pass | pass, 7 of 7 each | structure pass; crossings not yet reported |
 | logic cells | at most 1.5 x 155,000 | 125,851 (136,099 at synthesis), pass | pass |
-| cells, routed (fill, decap, taps, macros out) | - | 151,894 | 151,894 |
-| detailed route | clean | 1 violation after 64 passes, 1,290,654 um, 3 h 29 min at 14 threads | no wire moved |
-| routing check (opens, shorts, rules) | pass | OPEN, 5 of 6: no open or short, one M3 spacing violation (pending row) | not reported |
-| placement, grid, macros | pass | pass | pass; frozen 5 of 5 |
+| cells, routed (fill, decap, taps, macros out) | - | 151,989 | 151,989 |
+| detailed route | clean | 0 violations after 13 passes, 1,292,011 um, 2 h 6 min at 14 threads | no wire moved |
+| routing check (opens, shorts, rules) | pass | pass, 6 of 6 | not yet reported |
+| placement, grid, macros | pass | pass | placement, grid pass; frozen 5 of 5 |
 | DRC | pass | pass, 3 of 3 | pass, 3 of 3 |
 | LVS | pass | pass, 7 of 7 | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | 90.74 mW at TT; VDD 1.32% (9.23 mV), VSS 0.67% (4.72 mV) | pass; VDD 1.29% (9.00 mV), VSS 0.67% |
-| setup, worst over modes and corners | WNS >= 0 | met everywhere, +19.5 ps | met everywhere (slack 36 of 36; +5.4 ps at SS in our own timing) |
-| hold | >= 0 at SS, TT, FF | met everywhere, +1.7 ps at FF | met everywhere |
-| slew and capacitance | Liberty's and the SDC's limits | pass: 276.8 ps (320), 20.69 fF (23.04) | pass, 13 of 13 |
-| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | OPEN: 61.0 ps on 5 of 27,354 pins; port registers within 36.0 ps | FAIL: 60.2 ps on 3 pins (row added after the run) |
-| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 404.8 ps, miss | 404.7 ps, miss |
-| clock skew at SS, clk, all sinks | <= 80 ps | 88.9 ps, miss | 88.9 ps, miss |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.5 ps, 6.9 ps | 80.3 ps, 6.8 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.1% SLVT, 52.7% RVT | 2.5% SLVT, 91.5% RVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 434.1 uW | 114.6 uW (-73.6%, 64,357 cells moved) |
+| power on the workload, IR drop | drop <= 2% per rail | 90.70 mW at TT; VDD 1.38% (9.69 mV), VSS 0.67% (4.72 mV) | not yet reported |
+| setup, worst over modes and corners | WNS >= 0 | met everywhere, +14.6 ps | not yet reported |
+| hold | >= 0 at SS, TT, FF | met everywhere, +4.9 ps at FF | not yet reported |
+| slew and capacitance | Liberty's and the SDC's limits | pass: 282.8 ps (320), 21.83 fF (23.04) | not yet reported |
+| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 52.35 ps; port registers within 29.3 ps | not yet reported (51.29 ps in a scratch reading) |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 337.1 ps | 337.0 ps |
+| clock skew at SS, clk, all sinks | <= 80 ps | 78.8 ps | 78.8 ps |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.6 ps, 6.0 ps | 80.5 ps, 6.0 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.1% SLVT, 52.6% RVT | 2.2% SLVT, 91.9% RVT |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 437.5 uW | 113.9 uW (-74.0%) |
 | outline | die at most 59,407 um2 | 281.77 x 190.08 um (53,559 um2), pass | same |
 | utilization, routed | - | 56.0% | 56.0% |
 | scan | 16 chains | pass, 16 chains, 27,342 flops | same chains |
 | four-state reset | no control output unknown after reset | pass, 4 of 4 | same netlist |
-| hand-off views (`make views`) | GDS, LEF, netlist, SPEF, Liberty, SDC | - | built in the run and read back |
+| hand-off views (`make views`) | GDS, LEF, netlist, SPEF, Liberty, SDC | - | built by the flow and read back |
 
-The leakage recovery moves 64,357 cells and gives up setup at SS from +21.2
-to +5.4 ps in our own timing, with hold at FF at +1.7 ps
-(runs/sixth_pass.rst). The clock gates, the clock tree and the memories'
-leaf buffers keep their flavour.
+The leakage recovery moves 65,020 cells and gives up setup at SS from +23.1
+to +5.0 ps in our own timing, with hold at FF at +5.6 ps
+(runs/seventh_signoff.rst). The clock
+gates, the clock tree and the memories' leaf buffers keep their flavour.
 
 ## Required tools
 
@@ -207,9 +181,10 @@ keep their flavour. The flavours share their footprint, so no wire moves.
 `make views` writes the hand-off views of the recovered database into
 `build/views/` (see the integration notes).
 
-On this machine the detailed route of the sixth layout took 3 hours 29
-minutes at 14 threads (`ROUTE_THREADS`), with a peak of 32.7 GB. `make
-signoff` runs the two layouts' sign-off runs side by side; on the sixth
+On this machine the detailed route of the seventh layout took 2 hours 6
+minutes at 14 threads (`ROUTE_THREADS`), with a peak of 32.9 GB, and the
+closed layout's sign-off run took 1 hour 28 minutes at `-j 11`, its largest
+process 16.1 GB. `make signoff` runs the two layouts' sign-off runs side by side; on the sixth
 layout it took 3 hours 39 minutes, and each run's driver held 15 to 20 GB
 with its tools beside it, so the two together need the machine's 47 GB
 nearly to themselves: with 6 to 10 GB of other work beside them the kernel
@@ -233,8 +208,9 @@ stays at 0, since it only selects the core reset's bypass (runs/fourth_pass.rst)
 
 ## What is closed and what is open
 
-Figures below come from `make signoff` on a clean checkout of 3a77432
-(runs/sixth_signoff.rst) unless another run is named.
+Figures below come from the seventh layout's sign-off run and our own
+checks at commit d2805cc (runs/seventh_signoff.rst) unless another run is
+named. The pending list holds no row.
 
 Closed:
 
@@ -243,62 +219,50 @@ Closed:
 - reference model with error rates at 21.0, 21.25 and 21.5 dB (runs/model_error_rate.rst)
 - full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
   and mutants pass and run in CI; both earlier mutant survivors now fail a
-  check of ours (runs/survivors_and_resets.rst)
+  check of ours (runs/survivors_and_resets.rst); any other LANES is refused
+  at elaboration (`make lanes`, in CI)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
   and reset simulations on their netlist (runs/entry_gates.rst)
-- on the sixth layout, in sign-off: setup and hold in both modes at every
-  corner, slew and capacitance, the RTL proof (synthesis that keeps the
-  demapper's RTL word names), equivalence, gate-level simulation, DRC,
-  LVS, placement, grid, macros, power, IR drop, parasitics, corners, sdc,
-  constrained, exceptions, bench, coverage, mutants, structure, crossings
-  and the goals (300 Mb/s, die 53,559 um2); port registers within 36.0 ps
-  of the mean clk arrival
-- on the sixth layout, in our own checks: scan shift of every chain, the
+- the closed seventh layout: SIGNOFF PASS, 28 checks passed, none open.
+  Setup and hold in both modes at every corner, slew and capacitance, clock
+  checks (clock-pin slew 52.35 ps at TT, port registers within 29.3 ps of
+  the mean clk arrival), routing, the RTL proof against the RTL with the
+  LANES check, equivalence, gate-level simulation, DRC, LVS, placement,
+  grid, macros, power, IR drop, parasitics, corners, sdc, constrained,
+  exceptions, bench, coverage, mutants, structure, crossings and the goals
+  (300 Mb/s, die 53,559 um2)
+- on the seventh layout, in our own checks: scan shift of every chain, the
   four-state reset in four cases (both resets in either order and each
-  alone), hclk insertion and skew, Vt mix, utilization
-- leakage recovery on the sixth layout (TT 434.1 to 114.6 uW, 91.5% RVT),
-  whose sign-off run passed every check that reported except clocks; the
-  hand-off views built from it in `make signoff` and read back
+  alone), clk insertion (337.1 ps) and skew (78.8 ps), hclk insertion and
+  skew, Vt mix, utilization, and the bad inputs of the netlist simulations,
+  the leakage comparison and the footprint check
+- leakage recovery on the seventh layout (TT 437.5 to 113.9 uW, 91.9% RVT),
+  with the hand-off views built from it by the flow
 - cell count: sign-off's size check passes (125,851 logic cells)
 
 Open:
 
-- clock insertion: 404.8 ps on clk against 350 ps on the sixth layout
-  (371.2 ps on the fifth, 409.6 ps on the third with the builder's tree),
-  and skew 88.9 ps against 80 ps (71.2 ps on the fifth). The router laid
-  the sixth's trunk and H-tree on M4 and M5, where the trunk's non-default
-  rule does not reach: its trunk guides had no box on M6 or M7
-  (runs/seventh_pass.rst). The seventh layout holds them to M6 and M7 and
-  is not yet routed. Pending rows clock_insertion and clock_skew.
-- clock-pin slew at TT: 61.0 ps against 60 ps on 5 pins (recovered: 60.2
-  ps on 3), behind a record-unit gate already at its largest size. The
-  seventh layout's tree stage splits such gates. Pending rows
-  pinnacle_ldpc:clocks:slew/* and pinnacle_ldpc_leakage:clocks:slew/*
-  cover the slew items only, so the port-register and tree items of the
-  clocks check still fail a run.
-- routing: the sixth layout's one spacing violation beside the lower
-  posterior memory; rerouting that net alone from a fresh session stopped
-  on an untouched scan-enable pin (DRT-1231, runs/sixth_pass.rst). The
-  seventh layout's route keeps M3 off the memories' edges. Pending row
-  pinnacle_ldpc:routing:rules/Metal_Spacing/M3, whose item counts every M3
-  metal spacing marker; opens, shorts and other rules still fail a run. The
-  recovered layout has no routing row, since its routing check has not
-  reported.
-- the recovered layout's routing, levels, goals and faults checks, and its
-  sign-off figures in runs/signoff.csv: its run was ended by the kernel for
-  memory, twice, with other work beside it.
-- the seventh layout: detailed route, ECO, final stage and sign-off.
-- no release is named: the block is not signed off.
+- the recovered layout's sign-off run had not ended when this was written:
+  lock, design, size, structure, bench, coverage, equiv, frozen,
+  placement, rtl, gatesim, grid, mutants, drc and lvs had passed.
+- no release is named: `make signoff` from a clean checkout has not run on
+  the seventh layout, so neither layout is signed off by that run.
+- clk skew at SS is 78.8 ps against 80 ps and insertion 337.1 ps against
+  350 ps, with little margin. The detailed router is not repeatable
+  exactly at a fixed thread count (first pass 76,935 and 77,040 violations
+  in two runs of the same database), and the earlier run of this flow
+  read 335.5 and 77.8 ps.
 - the ECO stage with new cells (branch eco-route) is not in the flow: its
   route of the touched nets from a fresh session stops on pins of untouched
   nets (DRT-1231) after the first detailed pass (runs/fifth_closing.rst).
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
-  and CI took 34 minutes on a clean clone with an empty HOME (beside a
-  sign-off run and the leakage recovery), against its 20-minute aim.
+  and CI took 13 minutes 38 seconds on a clean clone of d3b7a82 with an
+  empty HOME, beside the flow's repair stages (34 minutes earlier beside a
+  sign-off run and the leakage recovery).
 - the Liberty models are optimistic at the ports: their minimum clock to
-  output equals the maximum (dec_valid 173.1 ps slower than flat timing at
-  SS), and their hold times at the symbol inputs read 19.4 to 45.5 ps below
+  output equals the maximum (dec_valid 192.5 ps slower than flat timing at
+  SS), and their hold times at the symbol inputs read 18.8 to 34.4 ps below
   flat timing, so the integration notes send the top to flat timing for
   hold.
 - scan chain ends: heads and tails lie 2.7 to 171 um from their pins on the
