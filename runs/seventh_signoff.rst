@@ -93,10 +93,13 @@ violation -> none. Setup is 4.9 ps lower (+19.5 -> +14.6 ps) and hold at FF
 The recovered layout's sign-off run
 ===================================
 
-``signoff run signoff/pinnacle_ldpc_leakage.toml --record -j 6`` started
-at 22:46 UTC, once the leakage recovery and the views were built. When
-this record was written it had passed lock, design, size, structure,
-bench, coverage, equiv, frozen (5 of 5), placement, rtl, gatesim, grid,
-mutants, drc and lvs, and was still running; its verdict is not part of
-this record. A scratch OpenSTA reading of its register clock pins at TT
-gave at most 51.29 ps.
+``signoff run signoff/pinnacle_ldpc_leakage.toml --record -j 6``, 22:46 to
+00:26 UTC (1 h 39 min wall, largest resident set 20.6 GB, beside the
+closed layout's run for its first 38 minutes and a CI run): SIGNOFF PASS,
+29 passed; not applicable antenna, rebuilt, levels, faults and record (16
+figures written to runs/signoff.csv). frozen 5 of 5 (logic, pins, outline,
+placement and clock tree of the closed layout kept). Setup +5.0 ps at SS,
+hold +5.6 ps at FF, slew 318.8 ps at SS (320, u_decoder/u_back_shifter),
+capacitance 21.83 fF, clock-pin slew at TT 51.29 ps, port registers within
+29.6 ps, routing 6 of 6 (0 violations), power 88.02 mW, IR VDD 1.343%
+(9.40 mV), VSS 0.673% (4.71 mV).

@@ -14,8 +14,8 @@ demapper red, output stage brown, macros grey (LLR and symbol memories on the
 west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
-The closed seventh layout is signed off at its own level, and the recovered
-one is not yet. The seventh layout was built by the flow of commit 472ab24
+Both layouts of the seventh pass end SIGNOFF PASS in their own sign-off
+runs. The seventh layout was built by the flow of commit 472ab24
 from an empty build folder through routing, the ECO, the final stage, the
 leakage recovery and the hand-off views (runs/seventh_pass.rst). Its
 closed layout's `signoff run signoff/pinnacle_ldpc.toml --record`, run in
@@ -27,8 +27,10 @@ gate-level simulation, DRC and LVS pass. Our own checks on it pass too. Scan
 shift covers 16 chains and 27,342 flops, and the four-state reset passes 4
 of 4 cases. clk insertion is 337.1 ps (target 350) and skew 78.8 ps (80).
 Standard-cell TT leakage falls from 437.5 to 113.9 uW in the recovery
-(-74.0%). The recovered layout's sign-off run was still going when this was
-written. The block is not released: `make signoff` from a clean checkout has
+(-74.0%). The recovered layout's `signoff run
+signoff/pinnacle_ldpc_leakage.toml --record` at the same commit ends SIGNOFF
+PASS with 29 checks passed (setup +5.0 ps, hold +5.6 ps at FF). The block is
+not released: `make signoff` from a clean checkout has
 not run on this layout, and both layouts must end SIGNOFF PASS in it.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
@@ -45,8 +47,7 @@ The closed column is the seventh layout's `signoff run
 signoff/pinnacle_ldpc.toml --record` at commit d2805cc
 (runs/seventh_signoff.rst) and our own checks on the same database (flow of
 472ab24). The recovered column is the leakage recovery on it: our own
-checks, and those checks of its sign-off run that had reported when this
-was written. Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
+checks and its sign-off run at the same commit (SIGNOFF PASS, 29 passed). Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
 with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The SRAM timing views
 are typical only, so every SRAM figure is an estimate.
 
@@ -57,19 +58,19 @@ are typical only, so every SRAM figure is an estimate.
 | equivalence, final netlist against synthesis | proved | pass, 6 of 6 | pass, 6 of 6 |
 | RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
 | gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
-| structure and crossings | pass | pass, 7 of 7 each | structure pass; crossings not yet reported |
+| structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
 | logic cells | at most 1.5 x 155,000 | 125,851 (136,099 at synthesis), pass | pass |
 | cells, routed (fill, decap, taps, macros out) | - | 151,989 | 151,989 |
 | detailed route | clean | 0 violations after 13 passes, 1,292,011 um, 2 h 6 min at 14 threads | no wire moved |
-| routing check (opens, shorts, rules) | pass | pass, 6 of 6 | not yet reported |
-| placement, grid, macros | pass | pass | placement, grid pass; frozen 5 of 5 |
+| routing check (opens, shorts, rules) | pass | pass, 6 of 6 | pass, 6 of 6 |
+| placement, grid, macros | pass | pass | pass; frozen 5 of 5 |
 | DRC | pass | pass, 3 of 3 | pass, 3 of 3 |
 | LVS | pass | pass, 7 of 7 | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | 90.70 mW at TT; VDD 1.38% (9.69 mV), VSS 0.67% (4.72 mV) | not yet reported |
-| setup, worst over modes and corners | WNS >= 0 | met everywhere, +14.6 ps | not yet reported |
-| hold | >= 0 at SS, TT, FF | met everywhere, +4.9 ps at FF | not yet reported |
-| slew and capacitance | Liberty's and the SDC's limits | pass: 282.8 ps (320), 21.83 fF (23.04) | not yet reported |
-| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 52.35 ps; port registers within 29.3 ps | not yet reported (51.29 ps in a scratch reading) |
+| power on the workload, IR drop | drop <= 2% per rail | 90.70 mW at TT; VDD 1.38% (9.69 mV), VSS 0.67% (4.72 mV) | 88.02 mW; VDD 1.34% (9.40 mV), VSS 0.67% (4.71 mV) |
+| setup, worst over modes and corners | WNS >= 0 | met everywhere, +14.6 ps | met everywhere, +5.0 ps |
+| hold | >= 0 at SS, TT, FF | met everywhere, +4.9 ps at FF | met everywhere, +5.6 ps at FF |
+| slew and capacitance | Liberty's and the SDC's limits | pass: 282.8 ps (320), 21.83 fF (23.04) | pass: 318.8 ps (320), 21.83 fF |
+| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 52.35 ps; port registers within 29.3 ps | pass: 51.29 ps; within 29.6 ps |
 | clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 337.1 ps | 337.0 ps |
 | clock skew at SS, clk, all sinks | <= 80 ps | 78.8 ps | 78.8 ps |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.6 ps, 6.0 ps | 80.5 ps, 6.0 ps |
@@ -223,6 +224,8 @@ Closed:
   at elaboration (`make lanes`, in CI)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
   and reset simulations on their netlist (runs/entry_gates.rst)
+- the recovered seventh layout: SIGNOFF PASS, 29 checks passed, frozen 5
+  of 5 against the closed layout
 - the closed seventh layout: SIGNOFF PASS, 28 checks passed, none open.
   Setup and hold in both modes at every corner, slew and capacitance, clock
   checks (clock-pin slew 52.35 ps at TT, port registers within 29.3 ps of
@@ -242,9 +245,8 @@ Closed:
 
 Open:
 
-- the recovered layout's sign-off run had not ended when this was written:
-  lock, design, size, structure, bench, coverage, equiv, frozen,
-  placement, rtl, gatesim, grid, mutants, drc and lvs had passed.
+- slew at SS on the recovered layout is 318.8 ps against 320 ps
+  (u_decoder/u_back_shifter), with little margin.
 - no release is named: `make signoff` from a clean checkout has not run on
   the seventh layout, so neither layout is signed off by that run.
 - clk skew at SS is 78.8 ps against 80 ps and insertion 337.1 ps against
