@@ -94,7 +94,7 @@ The recovered layout's sign-off run
 ===================================
 
 ``signoff run signoff/pinnacle_ldpc_leakage.toml --record -j 6``, 22:46 to
-00:26 UTC (1 h 39 min wall, largest resident set 20.6 GB, beside the
+00:25 UTC (1 h 39 min wall, largest resident set 20.6 GB, beside the
 closed layout's run for its first 38 minutes and a CI run): SIGNOFF PASS,
 29 passed; not applicable antenna, rebuilt, levels, faults and record (16
 figures written to runs/signoff.csv). frozen 5 of 5 (logic, pins, outline,
