@@ -765,9 +765,9 @@ Fabric reset
 hresetn is deasserted synchronously to hclk, as AHB-Lite requires. The AHB
 slave resets synchronously on it directly and takes an access in the first
 cycle after reset. hresetn must stay low for at least 8 hclk cycles and 8 clk
-cycles, which covers a status transfer in flight: the core's acknowledge path
-into clk (3 cycles), one core request (1 cycle) and its synchronizer into hclk
-(3 cycles).
+cycles, which covers a configuration request that the reset pulls back: its
+synchronizer into clk (3 cycles), the core's capture (1 cycle) and the
+acknowledge's synchronizer into hclk (3 cycles).
 A fabric reset returns the registers to their reset values, and these reach the
 core by the normal copy. The core keeps decoding during a fabric reset.
 

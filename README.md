@@ -284,10 +284,9 @@ Open:
   failure that the fabric had already captured can set IRQ_STATUS[0] a
   second time; STATUS[1] reads 0 once the last position has left the
   window, while its words can still be entering or waiting in the output
-  FIFO; the specification says that the first status copy after a core
+  FIFO; and the specification says that the first status copy after a core
   reset is ignored, where the RTL drops copies while the synchronized core
-  reset is high; and it derives the hresetn minimum from the status
-  transfer, where the RTL's comment gives the configuration request.
+  reset is high.
 - the designed tree names each stage net after its buffer, which Verilog
   does not allow; the ECO stage renames those nets (`flow/net_names.tcl`,
   139 on the fourth layout's global-route database, after which the scan
