@@ -247,8 +247,9 @@ after its ninth word enters the output FIFO (about 26 ns), and STATUS[1] trails
 the core by at most 8 hclk and 4 clk cycles. A read while they change returns
 either the old or the new value, never a mix. While the core is in reset,
 STATUS reads 1 in bit 0 and RELEASED and PARITY_ERRORS read 0. IRQ_STATUS[0] is
-set when a status copy carries a parity failure; a W1C write in the same cycle
-as a new failure leaves it set. A parity failure in the last status round
+set when a status copy carries a parity failure, once for each failure, and a
+copy taken while the core is in reset sets nothing. A W1C write in the same
+cycle as a new failure leaves it set. A parity failure in the last status round
 before a core reset may not set IRQ_STATUS[0].
 
 Resets

@@ -798,9 +798,17 @@ and a parity-error event flag, which is set by every position with a failed
 syndrome and cleared when it has been loaded for transfer.
 
 The core's reset state is sent to hclk through a two-flop synchronizer. While
-it is set, status reads return the reset flag and the fabric's copies of the
-counters are held at zero, and the first status copy after the core reset is
-ignored because it may have been loaded before the reset.
+it is set, status reads return the reset flag, the fabric's copies of the
+counters and the busy flag are held at zero, and a status copy that the fabric
+captures sets nothing, its parity-error event included. Such a copy may have
+been loaded before the reset, because the reset pulls back an open request
+while the holding register, which does not load during the reset, still holds
+the transfer that the fabric may already have taken. The request returns to 0
+one clk cycle after the synchronized reset rises and takes the same synchronizer
+into hclk, so the fabric sees that change only once the reset is set there. The
+first copy that the fabric takes after the reset is the one loaded in the first
+clk cycle out of reset, so a position reported before the reset is never
+reported again.
 
 Each window slot keeps the configuration under which its position entered, and
 the input buffer takes a chain's configuration at its sym_first, so a register

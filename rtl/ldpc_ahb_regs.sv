@@ -226,6 +226,10 @@ module ldpc_ahb_regs (
   // The copies are cleared while the core is in reset, so that counts from
   // before the reset never show once STATUS[0] has fallen. STATUS[0] rises
   // at the edge that clears them, so no read sees the flag with old counts.
+  // A capture while the core is in reset acts on nothing: the reset pulls
+  // back an open request, and the holding register, which stops loading
+  // during rst, still holds the transfer that the fabric may already have
+  // taken. Its counts, busy flag and parity-failure event are all dropped.
   logic core_reset_state;
 
   always_ff @(posedge hclk) begin
@@ -240,7 +244,7 @@ module ldpc_ahb_regs (
       busy_copy <= 1'b0;
     end
     else begin
-      parity_event_seen <= status_capture && status_holding_parity_event;
+      parity_event_seen <= status_capture && status_holding_parity_event && !core_in_reset;
       if (core_in_reset) begin
         released_copy <= 32'd0;
         parity_errors_copy <= 32'd0;

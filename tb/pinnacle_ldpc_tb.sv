@@ -315,6 +315,15 @@ module pinnacle_ldpc_tb;
     end
   end
 
+  // Rising irq edges, for tests that must see each one between their reads
+  int  irq_rises = 0;
+  real irq_rise_ns = 0.0;
+
+  always @(posedge irq) begin
+    irq_rise_ns = $realtime;
+    irq_rises = irq_rises + 1;
+  end
+
   always @(negedge hclk) begin
     if (edge_checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail($sformatf("ahb_hreadyout %b ahb_hresp %b, expected always 1 and OKAY", ahb_hreadyout, ahb_hresp));
@@ -1421,6 +1430,162 @@ module pinnacle_ldpc_tb;
     check_counters({"case ", name, " after both resets"}, 1'b1);
   endtask
 
+  // Waits for the rising clk edge that follows a rising hclk edge by the given time
+  task automatic align_clocks(input int hclk_lead_ps);
+    real since;
+    forever begin
+      @(posedge clk);
+      since = $realtime;
+      since = since * 1000.0 - real'(hclk_offset_ps);
+      since = since - $floor(since / real'(hclk_period_ps)) * real'(hclk_period_ps) - real'(hclk_lead_ps);
+      if (since >= -4.0 && since < 4.0) begin
+        break;
+      end
+    end
+  endtask
+
+  // W1C writes to IRQ_STATUS back to back until irq is seen, so that the write in its data phase then clears the
+  // report at the hclk edge after the one that set it
+  task automatic clear_irq_on_report(input int limit, output logic seen, output real clear_ns);
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_IRQ_STATUS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hready = 1'b1;
+    for (int n = 0; n < limit; n++) begin
+      @(negedge hclk);
+      ahb_hwdata = 32'd1;
+      if (irq) begin
+        break;
+      end
+    end
+    seen = irq;
+    ahb_drive_idle();
+    @(posedge hclk);
+    clear_ns = $realtime;
+    ahb_release();
+  endtask
+
+  // One failed position: its report, a core reset before the next status copy, and a W1C between them. Traffic
+  // starts a fixed time after a core reset at a fixed relation of the clocks, which puts the failures of trials
+  // with the same delay at the same place in the status rounds.
+  task automatic irq_core_reset_trial(input real offset_ns, input int delay, output real report_after_ns);
+    int          failures_before;
+    int          rises_cleared;
+    real         now_ns;
+    real         word_ns;
+    real         report_ns;
+    real         clear_ns;
+    real         again_ns;
+    logic        reset_done;
+    logic        report_seen;
+    logic        set_again;
+    logic [31:0] value;
+
+    // same start every time
+    ahb_write(REG_IRQ_STATUS, 32'd1);
+    expect_register(REG_IRQ_STATUS, 32'd0, "before a failed position");
+    align_clocks(1000);
+    core_reset_pulse(0.3);
+    epoch_start();
+    repeat (42 + delay) @(negedge clk);
+
+    // random positions, every one of which fails its check
+    failures_before = irq_parity_errors;
+    arm_watchdog(12 * STEP_CYCLES);
+    progress_watch = 1'b1;
+    sink_start(1'b0, STALLS_NONE);
+    random_first_at_start = 1'b1;
+    random_firsts = 1'b0;
+    random_limit = -1;
+    source_start(SOURCE_RANDOM, GAPS_NONE, 0);
+
+    // The sink counts the ninth word at the falling edge before the rising edge that takes it.
+    wait (irq_parity_errors != failures_before);
+    progress_watch = 1'b0;
+    now_ns = $realtime;
+    word_ns = now_ns + real'(clk_low_ps) / 1000.0;
+    if (irq !== 1'b0) begin
+      fail("irq is high before a failed position's report");
+    end
+
+    // core reset, and the report cleared as soon as it is seen
+    reset_done = 1'b0;
+    report_seen = 1'b0;
+    set_again = 1'b0;
+    report_ns = word_ns;
+    clear_ns = word_ns;
+    fork
+      begin
+        now_ns = $realtime;
+        #(word_ns + offset_ns - now_ns);
+        rst_n = 1'b0;
+        source_stop();
+        #(real'(CORE_RESET_CYCLES) * period_ns);
+        rst_n = 1'b1;
+        core_release_cycle = clk_cycle;
+        reset_done = 1'b1;
+      end
+      begin
+        clear_irq_on_report(16, report_seen, clear_ns);
+        if (report_seen) begin
+          report_ns = irq_rise_ns;
+          rises_cleared = irq_rises;
+
+          // clear through the reset and the status rounds after it
+          while (!reset_done || clk_cycle < core_release_cycle + 100) begin
+            ahb_read(REG_IRQ_STATUS, value);
+            if (value[0] !== 1'b0 || irq_rises != rises_cleared) begin
+              again_ns = $realtime;
+              if (irq_rises != rises_cleared) begin
+                again_ns = irq_rise_ns;
+              end
+              fail($sformatf("IRQ_STATUS[0] set again at %0.3f ns (ninth word +%0.1f ns) with no other failure",
+                             again_ns, again_ns - word_ns));
+              set_again = 1'b1;
+              break;
+            end
+          end
+        end
+      end
+    join
+    report_after_ns = report_ns - word_ns;
+    $display("failed position's ninth word at %0.3f ns: rst_n low at +%0.1f ns, report at +%0.1f ns, W1C at +%0.1f ns",
+             word_ns, offset_ns, report_after_ns, clear_ns - word_ns);
+    if (!report_seen) begin
+      fail($sformatf("trial not reached: no report of the failure whose ninth word left at %0.3f ns", word_ns));
+      report_after_ns = offset_ns + 5.2;
+    end
+
+    // after the reset
+    wait_status(32'h0000_0001, 32'd0, 20, "core reset released");
+    if (!set_again) begin
+      expect_register(REG_IRQ_STATUS, 32'd0, "after the core reset");
+    end
+    if (irq_parity_errors != failures_before + 1) begin
+      fail($sformatf("%0d positions failed in one trial, expected one", irq_parity_errors - failures_before));
+    end
+  endtask
+
+  // The trials cover a failure carried by either direction of the status request, because a core reset pulls back
+  // only a rising one. Each pair puts rst_n 13.2 ns after the ninth word and then 5.2 ns before the report seen
+  // there. The second pair starts its traffic later by the first report's time less 5 ns, which moves its failure on
+  // by one status round.
+  task automatic test_irq_core_reset();
+    real report_after_ns;
+    int  delay;
+    ahb_write(REG_IRQ_ENABLE, 32'd1);
+    delay = 0;
+    for (int round = 0; round < 2; round++) begin
+      irq_core_reset_trial(13.2, delay, report_after_ns);
+      irq_core_reset_trial(report_after_ns - 5.2, delay, report_after_ns);
+      delay = int'(report_after_ns - 5.0);
+    end
+  endtask
+
   function automatic int mode_of(input string name, input int fallback);
     if (name == "none") return 0;
     if (name == "line" || name == "long") return 1;
@@ -1471,6 +1636,10 @@ module pinnacle_ldpc_tb;
     clk_low_ps = clk_period_ps / 2;
     clk_high_ps = clk_period_ps - clk_low_ps;
     hclk_period_ps = 2501 + 2 * (seed % 4);
+    // at 2.456 ns the relation of the two clocks repeats every 307 clk cycles
+    if (test_name == "core_reset" || test_name == "irq_core_reset") begin
+      hclk_period_ps = 2456;
+    end
     hclk_high_ps = hclk_period_ps / 2;
     hclk_low_ps = hclk_period_ps - hclk_high_ps;
     hclk_offset_ps = 2 * random_range(0, 1249) + 1;
@@ -1536,6 +1705,8 @@ module pinnacle_ldpc_tb;
     epoch_parity_errors = 0;
     case_parity_errors = 0;
     irq_parity_errors = 0;
+    irq_rises = 0;
+    irq_rise_ns = 0.0;
     first_release_cycle = 0;
     last_release_cycle = 0;
     release_count = 0;
@@ -1598,9 +1769,13 @@ module pinnacle_ldpc_tb;
         test_plain("clean", GAPS_NONE, STALLS_PACED, 1'b0);
       end
       "ahb": test_ahb(chosen);
-      "core_reset": test_core_reset(chosen);
+      "core_reset": begin
+        test_core_reset(chosen);
+        test_irq_core_reset();
+      end
       "fabric_reset": test_fabric_reset(chosen);
       "both_resets": test_both_resets(chosen);
+      "irq_core_reset": test_irq_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -140,7 +140,7 @@ The RTL is frozen at commit b4dd5a7, whose RTL is unchanged since 64eb97d. The 4
 198.72 um (59,406 um2) and a core of 294.6 x 194.4 um. Later RTL changes need
 a reason from a report, a review or a failing test.
 
-Two changes have been made after the freeze. In the first, the lanes' Q store and the record
+Three changes have been made after the freeze. In the first, the lanes' Q store and the record
 sets are clocked per entry. The reason is a review finding. These registers
 were clocked in every cycle and held by recirculation multiplexers, about
 32,000 logic cells, 12% of the die and most of the storage's clock power, and
@@ -154,6 +154,16 @@ elaboration at any LANES but 32. The reason is a failing simulation: at 16
 lanes the RTL elaborated with the 32-lane step schedule, posterior port slot
 table and generated tables, and a decode phase ran into the next demap phase.
 At 32 lanes the change adds no logic.
+
+The third change keeps a status copy that the fabric captures while the core
+is in reset from setting IRQ_STATUS[0], as it already kept the counts and the
+busy flag from the fabric's copies. The reason is a failing simulation: a core
+reset in the status round after a parity failure's report let the fabric
+capture the reported transfer again, and after a W1C the flag was set a
+second time. The bench's `+test=core_reset` run now ends with four such
+trials, each a failed position, a core reset placed against its report and a
+W1C between the report and the first copy after the reset; the first two
+fail on the RTL before the change. The change adds one gate input.
 
 ## Sign-off
 
@@ -280,13 +290,19 @@ Open:
 - the scan shift simulation runs on zero-delay models in Verilator (race free
   by construction, with a cell test that catches a racing model).
 - the two 256-deep SRAM wrappers repeat each other.
-- found by reading the RTL, not simulated: after a core reset, a parity
-  failure that the fabric had already captured can set IRQ_STATUS[0] a
-  second time; STATUS[1] reads 0 once the last position has left the
-  window, while its words can still be entering or waiting in the output
-  FIFO; and the specification says that the first status copy after a core
-  reset is ignored, where the RTL drops copies while the synchronized core
-  reset is high.
+- the core reset trials of `+test=core_reset` start their traffic a fixed
+  42 cycles after a core reset at a fixed clock relation, with hclk at
+  2.456 ns (slightly above the 400 MHz fabric clock), so that the first
+  trial lands on the failing case. A change of the core's latency moves
+  them, and then only the trial placed 5.2 ns before its report still
+  catches the fault. The second pair of trials moves the failure by one
+  status round and passes on the RTL before the change as well, since a
+  core reset pulls back only a rising request. The bench's 12 runs take
+  52 s in all against signoff's 40 s guideline (run of the bench on this
+  change, 4 threads).
+- found by reading the RTL, not simulated: STATUS[1] reads 0 once the last
+  position has left the window, while its words can still be entering or
+  waiting in the output FIFO.
 - the designed tree names each stage net after its buffer, which Verilog
   does not allow; the ECO stage renames those nets (`flow/net_names.tcl`,
   139 on the fourth layout's global-route database, after which the scan
