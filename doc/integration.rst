@@ -94,9 +94,10 @@ clk and hclk are asynchronous. Every crossing goes through a two-flop
 synchronizer or the configuration and status handshakes, so the top level needs
 no phase or frequency relation between them. Both trees are built inside the
 block. The specification allows at most 350 ps of insertion and 80 ps of skew
-at SS, all sinks included. The closed fifth layout reads 371.2 ps of insertion
-and 71.2 ps of skew on clk, so the top must take the insertion from the table
-below and not from the target.
+at SS, all sinks included. The closed eighth layout reads 336.2 ps of
+insertion and 72.3 ps of skew on clk (``scripts/block_figures.tcl``). The top
+should take the port registers' arrival from the table below rather than from
+the target.
 
 The equalizer and deframer flops are balanced to the clock arrival at the
 block's port registers. The table gives it from the clk and hclk pins to the
@@ -117,45 +118,45 @@ the closed layout's only through the lighter clock pins of flops moved to RVT.
      - FF, spread (ps)
    * - clk, capturing sym_*
      - 167
-     - 281.6
-     - 29.7
-     - 214.1
-     - 24.3
+     - 253.5
+     - 38.8
+     - 189.7
+     - 28.3
    * - clk, capturing dec_ready
      - 2
-     - 323.3
-     - 1.3
-     - 255.1
-     - 1.3
+     - 269.5
+     - 5.1
+     - 200.1
+     - 0.3
    * - clk, launching sym_ready and dec_*
      - 69
-     - 299.9
-     - 50.3
-     - 226.1
-     - 48.4
+     - 266.5
+     - 36.6
+     - 197.4
+     - 25.1
    * - clk, every register (the budgets' reference)
      - -
-     - 296.0
+     - 262.5
      - -
-     - 224.4
+     - 195.8
      - -
    * - hclk, capturing ahb_*
      - 141
-     - 58.3
-     - 6.6
-     - 44.2
-     - 7.9
+     - 59.8
+     - 4.8
+     - 41.1
+     - 4.5
    * - hclk, launching ahb_hrdata and irq
      - 34
-     - 59.0
-     - 4.1
-     - 45.2
-     - 4.7
+     - 60.8
+     - 2.3
+     - 41.9
+     - 2.1
    * - hclk, every register (the budgets' reference)
      - -
-     - 58.3
+     - 59.7
      - -
-     - 44.1
+     - 41.0
      - -
 
 ``make views`` prints these figures (``build/views/clock_SS.txt`` and
@@ -361,7 +362,7 @@ Timing models against flat timing
 =================================
 
 For a few port paths, the table compares each Liberty model with flat timing
-of the recovered block at the same corner (seventh layout, flow of 472ab24): its netlist, its extracted wires,
+of the recovered block at the same corner (eighth layout, flow of c9f9182): its netlist, its extracted wires,
 propagated clocks and the 5% derates. Both sessions use the same plain
 constraints, delay 0 on the port from its clock at the clk or hclk pin, with
 30 ps setup and 8 ps hold uncertainty. Setup and hold times are at the input
@@ -377,64 +378,64 @@ the comparison to ``build/views/compare_SS.txt`` and ``compare_FF.txt``.
      - FF flat
      - FF model
    * - sym_i[0], setup
-     - 39.8
-     - 25.4
-     - -40.0
-     - -50.0
+     - 28.0
+     - 12.2
+     - -47.8
+     - -58.7
    * - sym_i[0], hold
-     - 70.9
-     - 39.9
-     - 105.8
-     - 87.0
+     - 82.5
+     - 52.8
+     - 115.2
+     - 97.0
    * - sym_valid, setup
-     - 231.2
-     - 211.3
-     - 90.8
-     - 75.8
+     - 256.0
+     - 241.6
+     - 84.4
+     - 73.7
    * - sym_valid, hold
-     - 86.4
-     - 52.0
-     - 106.1
-     - 85.5
+     - 114.1
+     - 77.0
+     - 116.4
+     - 94.6
    * - dec_data[0], clock to output, max
-     - 481.7
-     - 476.5
-     - 298.8
-     - 292.1
+     - 469.7
+     - 464.6
+     - 297.4
+     - 290.7
    * - dec_data[0], clock to output, min
-     - 394.9
-     - 463.3
-     - 249.2
-     - 291.1
+     - 387.8
+     - 454.7
+     - 247.4
+     - 289.5
    * - dec_valid, clock to output, max
-     - 790.2
-     - 764.7
-     - 505.5
-     - 488.0
+     - 775.9
+     - 747.9
+     - 529.6
+     - 508.5
    * - dec_valid, clock to output, min
-     - 568.5
-     - 761.0
-     - 343.4
-     - 482.2
+     - 564.1
+     - 729.5
+     - 338.3
+     - 493.0
    * - ahb_hwdata[0], setup
-     - 279.7
-     - 263.5
-     - 118.4
-     - 110.3
+     - 272.3
+     - 256.5
+     - 114.6
+     - 106.6
    * - ahb_hwdata[0], hold
-     - -77.9
-     - -90.0
-     - -22.5
-     - -28.9
+     - -74.6
+     - -86.7
+     - -20.5
+     - -26.9
 
 The models are optimistic at the ports. A model holds one delay for each
 arc, the late one, so its minimum clock to output equals its maximum
-(dec_valid reads 192.5 ps slower than flat timing at SS and 138.8 ps at FF),
-and its hold times at the symbol inputs read 31.0 to 34.4 ps below flat
-timing at SS and 18.8 to 20.6 ps at FF. Hold at the block's ports must
+(dec_valid reads 165.4 ps slower than flat timing at SS and 154.7 ps at FF),
+and its hold times at the symbol inputs read 29.7 to 37.1 ps below flat
+timing at SS and 18.2 to 21.8 ps at FF. Hold at the block's ports must
 therefore be checked with flat timing, from the netlist and the SPEF, and
 not with the models. The models' setup times and maximum clock to output
-are within 25.5 ps of flat timing, all on the optimistic side, since the
+are within 28.0 ps of flat timing, all on the optimistic side, since the
 models leave out the 5% derates.
 
 Vt mix and leakage

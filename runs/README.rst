@@ -79,4 +79,9 @@ seventh_pass         472ab24   global route     -2.5      -0.00     +4.3       0
 seventh_pass         472ab24   detailed, 13th   -37.9     -0.16     +26.9 SS   -         0       -
 seventh_pass         472ab24   ECO, own timing  +23.1     0         +4.9 FF    -         0       -
 seventh_signoff      d2805cc   final, sign-off  +14.6     0         +4.9       -         0       -
+eighth_pass          c9f9182   repair on tree   +11.4     0         -1.4       -         -       -
+eighth_pass          c9f9182   global route     +14.3     0         +5.1       0         -       -
+eighth_pass          c9f9182   detailed, 1st    -         -         -          -         56,362  -
+eighth_pass          c9f9182   detailed, 17th   -52.6     -0.59     +29.9 SS   -         0       -
+eighth_pass          c9f9182   ECO, own timing  +23.6     0         +3.1 FF    -         0       -
 ===================  ========  ===============  ========  ========  =========  ========  ======  ==========

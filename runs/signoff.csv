@@ -2,19 +2,19 @@ name,figure,value
 pinnacle_ldpc,bench_throughput_mbps,300
 pinnacle_ldpc,bench_workload_first_release_ns,9955
 pinnacle_ldpc,bench_workload_last_release_ns,77155
-pinnacle_ldpc,cell_area_um2,22260
-pinnacle_ldpc,core_area_um2,51539.5
-pinnacle_ldpc,die_area_um2,53559.2
+pinnacle_ldpc,cell_area_um2,22202.4
+pinnacle_ldpc,core_area_um2,51439.2
+pinnacle_ldpc,die_area_um2,53456.6
 pinnacle_ldpc,excepted_endpoints,356
 pinnacle_ldpc,exceptions,14
-pinnacle_ldpc,hold_slack_ns,0.004873
+pinnacle_ldpc,hold_slack_ns,0.003126
 pinnacle_ldpc,max_delays_ns,11
 pinnacle_ldpc,period_ns,1
-pinnacle_ldpc,power_mw,90.6951
-pinnacle_ldpc,setup_slack_ns,0.014627
-pinnacle_ldpc,synth_cells,136099
-pinnacle_ldpc,timed_endpoints,114177
-pinnacle_ldpc,wire_length_um,1.29201e+06
+pinnacle_ldpc,power_mw,90.5805
+pinnacle_ldpc,setup_slack_ns,0.023627
+pinnacle_ldpc,synth_cells,135630
+pinnacle_ldpc,timed_endpoints,114175
+pinnacle_ldpc,wire_length_um,1.28038e+06
 pinnacle_ldpc_leakage,bench_throughput_mbps,300
 pinnacle_ldpc_leakage,bench_workload_first_release_ns,9955
 pinnacle_ldpc_leakage,bench_workload_last_release_ns,77155

@@ -7,35 +7,35 @@ max-log 256-QAM demapping, and releases 576 information bits every 1,920 cycles,
 300 Mb/s at 1.0 GHz. It is one flat ASAP7 block with five SRAM macros and an
 AHB-Lite control port on the 400 MHz fabric clock.
 
-![Routed block (seventh layout), cells coloured by unit](doc/layout_routed.png)
+![Routed block (eighth layout), cells coloured by unit](doc/layout_routed.png)
 
 The routed design: lanes in blue, shifters orange, record unit green,
 demapper red, output stage brown, macros grey (LLR and symbol memories on the
 west edge, posterior halves north and south of the demapper channel, record
 memory on the east edge).
 
-Both layouts of the seventh pass end SIGNOFF PASS in their own sign-off
-runs. The seventh layout was built by the flow of commit 472ab24
-from an empty build folder through routing, the ECO, the final stage, the
-leakage recovery and the hand-off views (runs/seventh_pass.rst). Its
-closed layout's `signoff run signoff/pinnacle_ldpc.toml --record`, run in
-the main checkout at commit d2805cc, ends SIGNOFF PASS with 28 checks
-passed and none open (runs/seventh_signoff.rst). Setup is +14.6 ps and hold
-+4.9 ps at FF, clock-pin slew at TT 52.35 ps (60), power 90.70 mW at TT and
-IR drop 1.38% on VDD. Routing is clean, and the RTL proof, equivalence,
-gate-level simulation, DRC and LVS pass. Our own checks on it pass too. Scan
-shift covers 16 chains and 27,342 flops, and the four-state reset passes 4
-of 4 cases. clk insertion is 337.1 ps (target 350) and skew 78.8 ps (80).
-Standard-cell TT leakage falls from 437.5 to 113.9 uW in the recovery
-(-74.0%). The recovered layout's `signoff run
-signoff/pinnacle_ldpc_leakage.toml --record` at the same commit ends SIGNOFF
-PASS with 29 checks passed (setup +5.0 ps, hold +5.6 ps at FF). The block is
-not released: `make signoff` from a clean checkout has
-not run on this layout, and both layouts must end SIGNOFF PASS in it.
+The eighth layout was built by the flow of commit c9f9182, whose RTL keeps
+status copies taken during a core reset from setting IRQ_STATUS[0], from an
+empty build folder through routing, the ECO, the final stage, the leakage
+recovery and the hand-off views (runs/eighth_pass.rst). Its closed layout's
+`signoff run signoff/pinnacle_ldpc.toml --record`, run in the main checkout
+at commit c9f9182, ends SIGNOFF PASS with 28 checks passed and none open.
+Setup is +23.6 ps and hold +3.1 ps at FF, clock-pin slew at TT 46.22 ps
+(60), power 90.58 mW at TT and IR drop 1.58% on VDD. Routing is clean, and
+the RTL proof, equivalence, gate-level simulation, DRC and LVS pass. Our own
+checks on it pass too. Scan shift covers 16 chains and 27,342 flops, and
+the four-state reset passes 4 of 4 cases. clk insertion is 336.2 ps
+(target 350) and skew 72.3 ps (80). Standard-cell TT leakage falls from
+444.9 to 117.2 uW in the recovery (-73.7%). The recovered layout's `signoff run signoff/pinnacle_ldpc_leakage.toml
+--record` on the eighth layout had not ended when this README was written;
+our own checks on it pass (setup +5.2 ps at SS, hold +3.1 ps at FF in our
+own timing). The block is
+not released: `make signoff` from a clean checkout has not run on this
+layout, and both layouts must end SIGNOFF PASS in it.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
 
-![The seventh layout's clk tree on its final database: tree cells red, clock gates green, clock buffers pink, lines from each tree cell to its loads](doc/clock_tree_routed.png)
+![The eighth layout's clk tree on its final database: tree cells red, clock gates green, clock buffers pink, lines from each tree cell to its loads](doc/clock_tree_routed.png)
 
 ![Static drop on VDD, blue low to red high (8.4 mV worst, second layout)](doc/ir_vdd.png)
 
@@ -43,15 +43,15 @@ not run on this layout, and both layouts must end SIGNOFF PASS in it.
 
 ## Targets and results
 
-The closed column is the seventh layout's `signoff run
-signoff/pinnacle_ldpc.toml --record` at commit d2805cc
-(runs/seventh_signoff.rst) and our own checks on the same database (flow of
-472ab24). The recovered column is the leakage recovery on it: our own
-checks and its sign-off run at the same commit (SIGNOFF PASS, 29 passed). Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
+The closed column is the eighth layout's `signoff run
+signoff/pinnacle_ldpc.toml --record` at commit c9f9182
+(runs/eighth_pass.rst) and our own checks on the same database. The
+recovered column is the leakage recovery on it: our own checks and its sign-off run, which had not ended when this was written (own timing
+and own checks in this column). Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
 with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The SRAM timing views
 are typical only, so every SRAM figure is an estimate.
 
-| Item | Target | Closed (seventh layout) | Recovered |
+| Item | Target | Closed (eighth layout) | Recovered |
 |---|---|---|---|
 | throughput, workload run | >= 300 Mb/s | 300 Mb/s, bench 16 of 16 | bench 16 of 16 |
 | bench, coverage, mutants | pass | pass (mutants 2 of 2, one survivor listed) | pass |
@@ -59,32 +59,32 @@ are typical only, so every SRAM figure is an estimate.
 | RTL proof of the final netlist | proved | pass, 6 of 6 | pass, 6 of 6 |
 | gate-level simulation | 24 runs | pass, 24 of 24 | pass, 24 of 24 |
 | structure and crossings | pass | pass, 7 of 7 each | pass, 7 of 7 each |
-| logic cells | at most 1.5 x 155,000 | 125,851 (136,099 at synthesis), pass | pass |
-| cells, routed (fill, decap, taps, macros out) | - | 151,989 | 151,989 |
-| detailed route | clean | 0 violations after 13 passes, 1,292,011 um, 2 h 6 min at 14 threads | no wire moved |
+| logic cells | at most 1.5 x 155,000 | 125,464 (135,630 at synthesis), pass | pass |
+| cells, routed (fill, decap, taps, macros out) | - | 151,470 | 151,470 |
+| detailed route | clean | 0 violations after 17 passes, 1,280,381 um, 2 h 32 min at 14 threads | no wire moved |
 | routing check (opens, shorts, rules) | pass | pass, 6 of 6 | pass, 6 of 6 |
 | placement, grid, macros | pass | pass | pass; frozen 5 of 5 |
 | DRC | pass | pass, 3 of 3 | pass, 3 of 3 |
 | LVS | pass | pass, 7 of 7 | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | 90.70 mW at TT; VDD 1.38% (9.69 mV), VSS 0.67% (4.72 mV) | 88.02 mW; VDD 1.34% (9.40 mV), VSS 0.67% (4.71 mV) |
-| setup, worst over modes and corners | WNS >= 0 | met everywhere, +14.6 ps | met everywhere, +5.0 ps |
-| hold | >= 0 at SS, TT, FF | met everywhere, +4.9 ps at FF | met everywhere, +5.6 ps at FF |
-| slew and capacitance | Liberty's and the SDC's limits | pass: 282.8 ps (320), 21.83 fF (23.04) | pass: 318.8 ps (320), 21.83 fF |
-| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 52.35 ps; port registers within 29.3 ps | pass: 51.29 ps; within 29.6 ps |
-| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 337.1 ps | 337.0 ps |
-| clock skew at SS, clk, all sinks | <= 80 ps | 78.8 ps | 78.8 ps |
-| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.6 ps, 6.0 ps | 80.5 ps, 6.0 ps |
-| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.1% SLVT, 52.6% RVT | 2.2% SLVT, 91.9% RVT |
-| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 437.5 uW | 113.9 uW (-74.0%) |
-| outline | die at most 59,407 um2 | 281.77 x 190.08 um (53,559 um2), pass | same |
+| power on the workload, IR drop | drop <= 2% per rail | 90.58 mW at TT; VDD 1.58% (11.05 mV), VSS 0.70% (4.87 mV) | sign-off run not ended |
+| setup, worst over modes and corners | WNS >= 0 | met everywhere, +23.6 ps | own timing +5.2 ps at SS; sign-off run not ended |
+| hold | >= 0 at SS, TT, FF | met everywhere, +3.1 ps at FF | own timing +3.1 ps at FF; sign-off run not ended |
+| slew and capacitance | Liberty's and the SDC's limits | pass: 281.9 ps (320), 20.33 fF (23.04) | sign-off run not ended |
+| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 46.22 ps; port registers within 30.2 ps | sign-off run not ended |
+| clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 336.2 ps | 336.0 ps |
+| clock skew at SS, clk, all sinks | <= 80 ps | 72.3 ps | 72.1 ps |
+| clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.8 ps, 5.5 ps | 80.7 ps, 5.4 ps |
+| Vt mix, routed | SLVT <= 35%, RVT >= 30% | 21.7% SLVT, 52.2% RVT | 2.4% SLVT, 91.3% RVT |
+| TT standard-cell leakage (`scripts/leakage.tcl`) | lower after recovery | 444.9 uW | 117.2 uW (-73.7%) |
+| outline | die at most 59,407 um2 | 281.23 x 190.08 um (53,457 um2), pass | same |
 | utilization, routed | - | 56.0% | 56.0% |
 | scan | 16 chains | pass, 16 chains, 27,342 flops | same chains |
 | four-state reset | no control output unknown after reset | pass, 4 of 4 | same netlist |
 | hand-off views (`make views`) | GDS, LEF, netlist, SPEF, Liberty, SDC | - | built by the flow and read back |
 
-The leakage recovery moves 65,020 cells and gives up setup at SS from +23.1
-to +5.0 ps in our own timing, with hold at FF at +5.6 ps
-(runs/seventh_signoff.rst). The clock
+The leakage recovery moves 65,008 cells and gives up setup at SS from +23.6
+to +5.2 ps in our own timing, with hold at FF at +3.1 ps
+(runs/eighth_pass.rst). The clock
 gates, the clock tree and the memories' leaf buffers keep their flavour.
 
 ## Required tools
@@ -192,10 +192,10 @@ keep their flavour. The flavours share their footprint, so no wire moves.
 `make views` writes the hand-off views of the recovered database into
 `build/views/` (see the integration notes).
 
-On this machine the detailed route of the seventh layout took 2 hours 6
-minutes at 14 threads (`ROUTE_THREADS`), with a peak of 32.9 GB, and the
-closed layout's sign-off run took 1 hour 28 minutes at `-j 11`, its largest
-process 16.1 GB. `make signoff` runs the two layouts' sign-off runs side by side; on the sixth
+On this machine the detailed route of the eighth layout took 2 hours 32
+minutes at 14 threads (`ROUTE_THREADS`), with a peak of 33.0 GB, and the
+closed layout's sign-off run took 1 hour 40 minutes at `-j 11`, beside the
+leakage recovery and the recovered layout's run. `make signoff` runs the two layouts' sign-off runs side by side; on the sixth
 layout it took 3 hours 39 minutes, and each run's driver held 15 to 20 GB
 with its tools beside it, so the two together need the machine's 47 GB
 nearly to themselves: with 6 to 10 GB of other work beside them the kernel
@@ -219,8 +219,8 @@ stays at 0, since it only selects the core reset's bypass (runs/fourth_pass.rst)
 
 ## What is closed and what is open
 
-Figures below come from the seventh layout's sign-off run and our own
-checks at commit d2805cc (runs/seventh_signoff.rst) unless another run is
+Figures below come from the eighth layout's sign-off runs and our own
+checks at commit c9f9182 (runs/eighth_pass.rst) unless another run is
 named. The pending list holds no row.
 
 Closed:
@@ -234,47 +234,44 @@ Closed:
   at elaboration (`make lanes`, in CI)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
   and reset simulations on their netlist (runs/entry_gates.rst)
-- the recovered seventh layout: SIGNOFF PASS, 29 checks passed, frozen 5
-  of 5 against the closed layout
-- the closed seventh layout: SIGNOFF PASS, 28 checks passed, none open.
+- the closed eighth layout: SIGNOFF PASS, 28 checks passed, none open.
   Setup and hold in both modes at every corner, slew and capacitance, clock
-  checks (clock-pin slew 52.35 ps at TT, port registers within 29.3 ps of
-  the mean clk arrival), routing, the RTL proof against the RTL with the
-  LANES check, equivalence, gate-level simulation, DRC, LVS, placement,
-  grid, macros, power, IR drop, parasitics, corners, sdc, constrained,
-  exceptions, bench, coverage, mutants, structure, crossings and the goals
-  (300 Mb/s, die 53,559 um2)
-- on the seventh layout, in our own checks: scan shift of every chain, the
+  checks (clock-pin slew 46.22 ps at TT, port registers within 30.2 ps of
+  the mean clk arrival), routing, the RTL proof against the changed RTL,
+  equivalence, gate-level simulation, DRC, LVS, placement, grid, macros,
+  power, IR drop, parasitics, corners, sdc, constrained, exceptions, bench,
+  coverage, mutants, structure, crossings and the goals (300 Mb/s, die
+  53,457 um2)
+- on the eighth layout, in our own checks: scan shift of every chain, the
   four-state reset in four cases (both resets in either order and each
-  alone), clk insertion (337.1 ps) and skew (78.8 ps), hclk insertion and
+  alone), clk insertion (336.2 ps) and skew (72.3 ps), hclk insertion and
   skew, Vt mix, utilization, and the bad inputs of the netlist simulations,
   the leakage comparison and the footprint check
-- leakage recovery on the seventh layout (TT 437.5 to 113.9 uW, 91.9% RVT),
+- leakage recovery on the eighth layout (TT 444.9 to 117.2 uW, 91.3% RVT),
   with the hand-off views built from it by the flow
-- cell count: sign-off's size check passes (125,851 logic cells)
+- cell count: sign-off's size check passes (125,464 logic cells)
 
 Open:
 
-- slew at SS on the recovered layout is 318.8 ps against 320 ps
-  (u_decoder/u_back_shifter), with little margin.
+- the recovered eighth layout's sign-off run had not ended when this README
+  was written, so that layout is not signed off here.
 - no release is named: `make signoff` from a clean checkout has not run on
-  the seventh layout, so neither layout is signed off by that run.
-- clk skew at SS is 78.8 ps against 80 ps and insertion 337.1 ps against
-  350 ps, with little margin. The detailed router is not repeatable
-  exactly at a fixed thread count (first pass 76,935 and 77,040 violations
-  in two runs of the same database), and the earlier run of this flow
-  read 335.5 and 77.8 ps.
+  the eighth layout, so neither layout is signed off by that run.
+- hold at FF on the closed layout is +3.1 ps (posterior memory write data),
+  and clk insertion 336.2 ps against 350 ps, with little margin. The
+  detailed router is not repeatable exactly at a fixed thread count (first
+  pass 76,935 and 77,040 violations in two runs of the seventh layout's
+  database).
 - the ECO stage with new cells (branch eco-route) is not in the flow: its
   route of the touched nets from a fresh session stops on pins of untouched
   nets (DRT-1231) after the first detailed pass (runs/fifth_closing.rst).
 - the RTL bench runs about six times slower with the entry gates, since the
   simulator evaluates 1,250 gated clocks (workload run 17.1 s against 2.7 s),
-  and CI took 13 minutes 38 seconds on a clean clone of d3b7a82 with an
-  empty HOME, beside the flow's repair stages (34 minutes earlier beside a
-  sign-off run and the leakage recovery).
+  and CI took 17 minutes 15 seconds on a clean clone of c9f9182 with an
+  empty HOME, beside the eighth layout's detailed route.
 - the Liberty models are optimistic at the ports: their minimum clock to
-  output equals the maximum (dec_valid 192.5 ps slower than flat timing at
-  SS), and their hold times at the symbol inputs read 18.8 to 34.4 ps below
+  output equals the maximum (dec_valid 165.4 ps slower than flat timing at
+  SS), and their hold times at the symbol inputs read 18.2 to 37.1 ps below
   flat timing, so the integration notes send the top to flat timing for
   hold.
 - scan chain ends: heads and tails lie 2.7 to 171 um from their pins on the
@@ -316,4 +313,5 @@ Open:
   of `scripts/gate_window.sh` and of the netlist simulations' cell models,
   the port list of the reset bench and of the top-level bench, two steps of
   `flow/cts.tcl`, and the netlist export of the views and of the netlist
-  simulations.
+  simulations. On the core reset trials it lists the bench's W1C stream,
+  whose address phase repeats that of its write-then-read task.
