@@ -148,3 +148,22 @@ goals                             pass: 300 Mb/s, die 53,457 um2
 Against the seventh layout's run (runs/seventh_signoff.rst), setup is 9.0
 ps higher (+14.6 -> +23.6 ps), hold at FF 1.8 ps lower (+4.9 -> +3.1 ps),
 clock-pin slew 6.1 ps lower and IR drop on VDD 0.20 points higher.
+
+The recovered layout's sign-off run
+===================================
+
+``signoff run signoff/pinnacle_ldpc_leakage.toml --record -j 6`` in the
+main checkout at c9f9182, 06:00 to 07:42 UTC (beside the closed layout's run
+for its first hour and a CI run): SIGNOFF PASS, 29 passed; not applicable
+antenna, rebuilt, levels, faults and record (16 figures written to
+runs/signoff.csv). frozen 5 of 5 (logic, pins, outline, placement and clock
+tree of the closed layout kept). Setup +5.2 ps at SS, hold +3.1 ps at FF
+(posterior memory write data), slew 298.5 ps at SS (320,
+u_decoder/u_back_shifter), capacitance 20.33 fF, clock-pin slew at TT
+45.26 ps, clk port registers within 29.9 ps, routing 6 of 6 (0
+violations), power 87.91 mW, IR VDD 1.549% (10.8 mV), VSS 0.694% (4.86 mV).
+The seventh layout's recovered run read 318.8 ps of slew against the same
+320 ps limit.
+
+Neither run is ``make signoff`` from a clean checkout, which has not been
+made on this layout.

@@ -27,10 +27,8 @@ checks on it pass too. Scan shift covers 16 chains and 27,342 flops, and
 the four-state reset passes 4 of 4 cases. clk insertion is 336.2 ps
 (target 350) and skew 72.3 ps (80). Standard-cell TT leakage falls from
 444.9 to 117.2 uW in the recovery (-73.7%). The recovered layout's `signoff run signoff/pinnacle_ldpc_leakage.toml
---record` on the eighth layout had not ended when this README was written;
-our own checks on it pass (setup +5.2 ps at SS, hold +3.1 ps at FF in our
-own timing). The block is
-not released: `make signoff` from a clean checkout has not run on this
+--record` at the same commit ends SIGNOFF PASS with 29 checks passed (setup
++5.2 ps, hold +3.1 ps at FF). The block is not released: `make signoff` from a clean checkout has not run on this
 layout, and both layouts must end SIGNOFF PASS in it.
 
 ![Lane array and the designed clk tree at the tree stage (entry gates)](doc/clock_tree.png)
@@ -46,8 +44,7 @@ layout, and both layouts must end SIGNOFF PASS in it.
 The closed column is the eighth layout's `signoff run
 signoff/pinnacle_ldpc.toml --record` at commit c9f9182
 (runs/eighth_pass.rst) and our own checks on the same database. The
-recovered column is the leakage recovery on it: our own checks and its sign-off run, which had not ended when this was written (own timing
-and own checks in this column). Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
+recovered column is the leakage recovery on it: our own checks and its sign-off run at the same commit (SIGNOFF PASS, 29 passed). Timing is at SS 0.63 V 100 C (setup) and SS, TT and FF (hold),
 with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The SRAM timing views
 are typical only, so every SRAM figure is an estimate.
 
@@ -66,11 +63,11 @@ are typical only, so every SRAM figure is an estimate.
 | placement, grid, macros | pass | pass | pass; frozen 5 of 5 |
 | DRC | pass | pass, 3 of 3 | pass, 3 of 3 |
 | LVS | pass | pass, 7 of 7 | pass, 7 of 7 |
-| power on the workload, IR drop | drop <= 2% per rail | 90.58 mW at TT; VDD 1.58% (11.05 mV), VSS 0.70% (4.87 mV) | sign-off run not ended |
-| setup, worst over modes and corners | WNS >= 0 | met everywhere, +23.6 ps | own timing +5.2 ps at SS; sign-off run not ended |
-| hold | >= 0 at SS, TT, FF | met everywhere, +3.1 ps at FF | own timing +3.1 ps at FF; sign-off run not ended |
-| slew and capacitance | Liberty's and the SDC's limits | pass: 281.9 ps (320), 20.33 fF (23.04) | sign-off run not ended |
-| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 46.22 ps; port registers within 30.2 ps | sign-off run not ended |
+| power on the workload, IR drop | drop <= 2% per rail | 90.58 mW at TT; VDD 1.58% (11.05 mV), VSS 0.70% (4.87 mV) | 87.91 mW; VDD 1.55% (10.8 mV), VSS 0.69% (4.86 mV) |
+| setup, worst over modes and corners | WNS >= 0 | met everywhere, +23.6 ps | met everywhere, +5.2 ps |
+| hold | >= 0 at SS, TT, FF | met everywhere, +3.1 ps at FF | met everywhere, +3.1 ps at FF |
+| slew and capacitance | Liberty's and the SDC's limits | pass: 281.9 ps (320), 20.33 fF (23.04) | pass: 298.5 ps (320), 20.33 fF |
+| clock checks (clock-pin slew at TT, port registers) | <= 60 ps, within 50 ps | pass: 46.22 ps; port registers within 30.2 ps | pass: 45.26 ps; within 29.9 ps |
 | clock insertion at SS, clk (`scripts/block_figures.tcl`) | <= 350 ps | 336.2 ps | 336.0 ps |
 | clock skew at SS, clk, all sinks | <= 80 ps | 72.3 ps | 72.1 ps |
 | clock insertion and skew, hclk | <= 350 ps, <= 80 ps | 80.8 ps, 5.5 ps | 80.7 ps, 5.4 ps |
@@ -234,6 +231,8 @@ Closed:
   at elaboration (`make lanes`, in CI)
 - the entry clock gates in the RTL, with equivalence, gate-level, scan shift
   and reset simulations on their netlist (runs/entry_gates.rst)
+- the recovered eighth layout: SIGNOFF PASS, 29 checks passed, frozen 5
+  of 5 against the closed layout
 - the closed eighth layout: SIGNOFF PASS, 28 checks passed, none open.
   Setup and hold in both modes at every corner, slew and capacitance, clock
   checks (clock-pin slew 46.22 ps at TT, port registers within 30.2 ps of
@@ -253,8 +252,6 @@ Closed:
 
 Open:
 
-- the recovered eighth layout's sign-off run had not ended when this README
-  was written, so that layout is not signed off here.
 - no release is named: `make signoff` from a clean checkout has not run on
   the eighth layout, so neither layout is signed off by that run.
 - hold at FF on the closed layout is +3.1 ps (posterior memory write data),
