@@ -348,6 +348,10 @@ module pinnacle_ldpc_tb;
   int          random_in_position;
   int          sym_transfers;
 
+  // The case source holds before this symbol index, -1 for none. The hold comes ahead of a sym_first's
+  // configuration request, so no register write is left half done.
+  int          source_limit = -1;
+
   // Paced arrival: the last symbol of position p is held until a step plus paced_delay(p) cycles after the last
   // symbol of position p-1, so that a window waiting for its entering position starts that many cycles late.
   int          paced_in_position;
@@ -410,6 +414,7 @@ module pinnacle_ldpc_tb;
     source_gap_left = 0;
     source_holding = 1'b0;
     source_taken = 1'b0;
+    source_limit = -1;
     random_in_position = 0;
     paced_in_position = 0;
     paced_position = 0;
@@ -436,7 +441,7 @@ module pinnacle_ldpc_tb;
       offer_symbol(word);
     end
     else if (source_mode == SOURCE_CASE) begin
-      if (source_index < sym_count) begin
+      if (source_index < sym_count && (source_limit < 0 || source_index < source_limit)) begin
         word = sym_memory[source_index][20:0];
         if (!word[20]) begin
           if (source_gaps != GAPS_PACED || paced_in_position != 95 || clk_cycle + 1 >= paced_release_cycle) begin
@@ -1007,6 +1012,92 @@ module pinnacle_ldpc_tb;
     $display("symbol memory filled %0d times behind a stalled output", position_count);
     wait_case_done();
     check_counters({"case ", name}, 1'b1);
+  endtask
+
+  // We hold the second chain back until the first has flushed out of the window, and let the sink take every word
+  // but the nine of the first chain's last position. Those nine leave the FIFO no room for a step, so with the window
+  // empty and every slot free the link accepts exactly SYMBOL_SLOTS positions of the second chain and none of them
+  // is taken. They wait a while before the sink is released, so that a fault in any waiting position's slot, flags
+  // or noise scale shows up as a wrong word.
+  task automatic test_waiting_positions(input string name);
+    int          second_first;
+    int          held_words;
+    int          expected;
+    logic [31:0] value;
+
+    // second chain's sym_first
+    load_case(name);
+    second_first = -1;
+    for (int n = 1; n < sym_count && second_first < 0; n++) begin
+      if (sym_memory[n][20]) begin
+        second_first = n;
+      end
+    end
+    if (second_first < SYMBOLS_PER_POSITION) begin
+      fail($sformatf("case %s has no second chain after a whole position", name));
+      return;
+    end
+    held_words = (second_first / SYMBOLS_PER_POSITION - 1) * WORDS_PER_POSITION;
+
+    arm_watchdog((position_count + cfg_count * 6 + 12) * STEP_CYCLES * 2 + 50000);
+    progress_watch = 1'b1;
+    sink_limit = held_words;
+    sink_start(1'b1, STALLS_NONE);
+    source_start(SOURCE_CASE, GAPS_NONE, 0);
+    source_limit = second_first;
+
+    // first chain flushed, its last position in the FIFO
+    // The sink counts a word at the falling edge before the rising edge that takes it, so we look at dec_valid
+    // only from the next falling edge on.
+    wait (sink_index >= held_words);
+    @(negedge clk);
+    wait (dec_valid);
+    repeat (FULL_CYCLES) @(negedge clk);
+    if (sink_index != held_words || !dec_valid) begin
+      fail($sformatf("last position of the first chain not held in the FIFO: word %0d taken, dec_valid %b",
+                     sink_index, dec_valid));
+    end
+    if (!sym_ready) begin
+      fail("sym_ready is low with the window flushed and every slot free");
+    end
+    ahb_read(REG_STATUS, value);
+    if (value[1]) begin
+      fail($sformatf("STATUS reads 0x%08h after the first chain flushed, expected the core idle", value));
+    end
+    expect_register(REG_RELEASED, epoch_releases + 1, "first chain flushed into a held FIFO");
+
+    // second chain fills every slot
+    source_limit = -1;
+    wait (sym_ready_low_cycles >= FULL_CYCLES || source_index >= sym_count);
+    if (source_index >= sym_count) begin
+      repeat (FULL_CYCLES) @(negedge clk);
+    end
+    expected = second_first + SYMBOL_SLOTS * SYMBOLS_PER_POSITION;
+    if (expected > sym_count) begin
+      expected = sym_count;
+    end
+    if (source_index != expected) begin
+      fail($sformatf("behind an empty window and a full FIFO: %0d symbols accepted, expected %0d", source_index,
+                     expected));
+    end
+    if (sym_ready) begin
+      fail("sym_ready is high with every slot holding a waiting position");
+    end
+    if (sink_index != held_words || !dec_valid) begin
+      fail($sformatf("a step started with the FIFO full: word %0d taken, dec_valid %b", sink_index, dec_valid));
+    end
+    ahb_read(REG_STATUS, value);
+    if (!value[1]) begin
+      fail($sformatf("STATUS reads 0x%08h with complete positions waiting, expected the core busy", value));
+    end
+    expect_register(REG_RELEASED, epoch_releases + 1, "positions waiting behind a full FIFO");
+    $display("%0d positions waited behind an empty window and a full FIFO", (source_index - second_first)
+             / SYMBOLS_PER_POSITION);
+
+    // sink released
+    sink_limit = -1;
+    wait_case_done();
+    check_counters({"case ", name, " after waiting positions"}, 1'b1);
   endtask
 
   task automatic test_workload(input string name);
@@ -1673,6 +1764,7 @@ module pinnacle_ldpc_tb;
     source_gap_left = 0;
     source_holding = 1'b0;
     source_taken = 1'b0;
+    source_limit = -1;
     paced_in_position = 0;
     paced_position = 0;
     paced_release_cycle = 0;
@@ -1763,6 +1855,7 @@ module pinnacle_ldpc_tb;
       "backpressure": begin
         test_backpressure(chosen);
         test_plain(chosen, GAPS_LINE, STALLS_LONG, 1'b0);
+        test_waiting_positions(chosen);
       end
       "step_wait": begin
         test_plain(chosen, GAPS_PACED, STALLS_NONE, 1'b0);

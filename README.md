@@ -225,7 +225,9 @@ Closed:
 - specification, interface, design review table with three review rounds
   (the last on the entry gates and the clock plan, CG-1 to CG-10)
 - reference model with error rates at 21.0, 21.25 and 21.5 dB (runs/model_error_rate.rst)
-- full RTL at 32 lanes, bit-exact to the model in all 12 bench runs; coverage
+- full RTL at 32 lanes, bit-exact to the model in all 12 bench runs,
+  including eight complete positions waiting in every symbol slot behind an
+  empty window and a full FIFO (`+test=backpressure`); coverage
   and mutants pass and run in CI; both earlier mutant survivors now fail a
   check of ours (runs/survivors_and_resets.rst); any other LANES is refused
   at elaboration (`make lanes`, in CI)
@@ -291,12 +293,15 @@ Open:
   them, and then only the trial placed 5.2 ns before its report still
   catches the fault. The second pair of trials moves the failure by one
   status round and passes on the RTL before the change as well, since a
-  core reset pulls back only a rising request. The bench's 12 runs take
-  52 s in all against signoff's 40 s guideline (run of the bench on this
-  change, 4 threads).
-- found by reading the RTL, not simulated: STATUS[1] reads 0 once the last
-  position has left the window, while its words can still be entering or
-  waiting in the output FIFO.
+  core reset pulls back only a rising request.
+- the bench's 12 runs take 80 s in all against signoff's 40 s guideline
+  (`make bench` at the commit that added the waiting-positions trial to
+  `+test=backpressure`, on a clean build folder). That trial adds about
+  53,000 clk cycles to the run.
+- STATUS[1] reads 0 once the last position has left the window, while its
+  words can still be entering or waiting in the output FIFO. This follows
+  the interface's definition of busy, and the waiting-positions trial of
+  `+test=backpressure` reads it so with nine words held in the FIFO.
 - the designed tree names each stage net after its buffer, which Verilog
   does not allow; the ECO stage renames those nets (`flow/net_names.tcl`,
   139 on the fourth layout's global-route database, after which the scan
